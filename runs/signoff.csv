@@ -17,12 +17,18 @@ rov_bank,timed_endpoints,21856
 rov_bank,wire_length_um,150822
 rov_top,bench_cycles,3208
 rov_top,bench_pixels_per_clock,24
-rov_top,cell_area_um2,12402.9
+rov_top,bench_window_from_ns,604.372
+rov_top,bench_window_to_ns,2828.37
+rov_top,cell_area_um2,12293.5
 rov_top,core_area_um2,25552.3
 rov_top,die_area_um2,98503.8
-rov_top,hold_slack_ns,0.007692
+rov_top,excepted_endpoints,332
+rov_top,exceptions,16
+rov_top,hold_slack_ns,0.008117
+rov_top,max_delays_ns,6.111
 rov_top,period_ns,1.111
-rov_top,power_mw,119.201
-rov_top,setup_slack_ns,0.042997
-rov_top,synth_cells,51099
-rov_top,wire_length_um,596131
+rov_top,power_mw,122.676
+rov_top,setup_slack_ns,0.046554
+rov_top,synth_cells,51414
+rov_top,timed_endpoints,75512
+rov_top,wire_length_um,595567
