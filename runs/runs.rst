@@ -228,3 +228,13 @@ overflow, DRC the router's violations after detailed routing.
      - 0
      - 11,317 um2 die
      - ``B5.rst``
+   * - T6
+     - rov_top
+     - sign-off, whole: PASS
+     - +46.6 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 98,504 um2 die
+     - ``T6.rst``
