@@ -88,3 +88,22 @@ at the virus power, and at 1.25 times it as the requirements state them.
 The top's release run has not been made. With the audit it takes about
 four hours, and it compares its figures with the ones that this run wrote
 to ``runs/signoff.csv``, so it can start only after T6 has landed.
+
+After T6
+--------
+
+``make ir-hotspots`` on T6 and B5 gave the unit's figure per rail at 1.25
+times the virus power: VDD 1.456% (bank 4's pins, 7.73 mV at the top and
+1.44 mV in the bank) and VSS 1.650% (bank 5, 9.11 and 1.29 mV), against 3%,
+as on T5. ``make handoff HANDOFF_BANK_RUN=B5 HANDOFF_TOP_RUN=T6`` built the
+hand-off SDCs, reran flat timing on T6's folder and gathered 32 files with
+their manifest:
+
+.. code-block:: text
+
+   flat timing of the top with the six routed banks (ps)
+     mode   corner      setup       hold
+     func   SS          +45.4      +22.8  PASS
+     func   FF         +276.4       +6.1  PASS
+     shift  SS         +494.3      +22.8  PASS
+     shift  FF         +818.2       +8.1  PASS

@@ -11,44 +11,49 @@ SRAM macros.
 
 ![rov_top, routed, with the six banks and the monitor's keep-out](doc/pictures/rov_top_routed.png)
 
-**Status: not signed off.** `rov_bank` gives SIGNOFF PASS (run B5) and
-passes its release run (R1). The top's whole run T5 passed every check that it finished (23, DRC, LVS, slack,
-electrical, IR, power, bench, gate-level simulation, coverage and mutants
-among them), and `levels` and `goals` pass when run alone. Its timing audit,
-which the clocks, sdc, constrained and exceptions checks share, traces each
-of the top's 1,185 port bits on its own, twice, at about 7 s a bit; it could
-not end within the working session, and the run was stopped. Those four
-checks stand in `signoff/pending` with their cause, and the configuration
-now gives the audit the 4.6 hours it needs. The own checks pass: flat timing
-of the top with the six routed banks, scan shift, the four-state reset,
-memory BIST on the final netlists, SLVT share, floorplan and IR. Release 1.0
-is not marked, and `make handoff` has not been run, because its timing
-summary needs the top's completed run.
+**Status: signed off at both levels; release 1.0 not marked.** `rov_bank`
+gives SIGNOFF PASS (run B5) and passes its release run (R1). `rov_top` gives
+SIGNOFF PASS (run T6, at commit fdf4b8f), its timing audit included, and
+`signoff/pending` is empty. The own checks pass: flat timing of the top with
+the six routed banks in both modes at SS and FF, scan shift, the four-state
+reset, memory BIST on the final netlists, SLVT share, floorplan and IR at
+1.25 times the virus power. `make handoff` gathered the views and reports of
+B5 and T6 with their manifest.
+
+What is not done: the top's release run (`signoff run --release`) has not
+been made. It takes about four hours, most of it the timing audit, and
+compares its figures with the ones T6 recorded, so it could not follow T6
+within the working session. Release 1.0 is therefore not marked, and there
+is no tag `v1.0`. The two passes come from separate runs of each level on
+the layouts that the committed flow builds; one `make signoff` from a clean
+checkout, which runs both, has not been run end to end.
 
 ## Targets and results
 
-Figures come from the RTL and flow of commit 4baea5c and name the run that
-made them (`runs/runs.rst`). B5 was run at commit facaf64; the flow changes
-between the two leave the bank's layout unchanged. Drops are at 1.25 times
+Figures come from the layouts that the RTL and flow of commit 4baea5c build,
+and name the run that made them (`runs/runs.rst`). No file that a layout
+stage reads changed between that commit and fdf4b8f, at which T6 ran. B5 was
+run at commit facaf64; the flow changes between it and 4baea5c leave the
+bank's layout unchanged. Drops are at 1.25 times
 the virus power, of the 0.63 V supply at SS. Figures that involve the SRAMs rest on the kit's
 typical-only placeholder views and are estimates.
 
 | target (the Bigeye-ROV requirements, Targets) | limit | rov_bank | rov_top |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 900 MHz | 0 ps | +29.7 ps (B5) | +46.6 ps (T5) |
-| hold at SS and FF | 0 ps | +6.2 ps at FF (B5) | +8.1 ps at FF (T5) |
-| flat timing of the top with the six routed banks | 0 ps | | setup +45.4 ps at func SS, hold +6.1 ps at func FF; shift mode +494.3 and +8.1 ps (own check on T5 and B5) |
-| static IR drop per rail, each level's share | 1.0% bank, 2.0% top | VDD 0.23%, VSS 0.20% (B5) | VDD 1.23%, VSS 1.45% (T5) |
-| static IR drop per rail of the unit: the top at the worst bank's pins plus that bank's own | 3% | | VDD 1.46%, VSS 1.65% (T5 and B5, `make ir-hotspots`) |
-| SLVT share of cells | at most 35% | 1.2% (B5) | 20.4% (T5) |
+| setup at SS 0.63 V 100 C, 900 MHz | 0 ps | +29.7 ps (B5) | +46.6 ps (T6) |
+| hold at SS and FF | 0 ps | +6.2 ps at FF (B5) | +8.1 ps at FF (T6) |
+| flat timing of the top with the six routed banks | 0 ps | | setup +45.4 ps at func SS, hold +6.1 ps at func FF; shift mode +494.3 and +8.1 ps (own check on T6 and B5) |
+| static IR drop per rail, each level's share | 1.0% bank, 2.0% top | VDD 0.23%, VSS 0.20% (B5) | VDD 1.23%, VSS 1.45% (T6) |
+| static IR drop per rail of the unit: the top at the worst bank's pins plus that bank's own | 3% | | VDD 1.46%, VSS 1.65% (T6 and B5, `make ir-hotspots`) |
+| SLVT share of cells | at most 35% | 1.2% (B5) | 20.4% (T5; T6 has the same netlist) |
 | workload throughput | 24 pixels per clock | 24.00 (bench) | 24.00 (bench) |
 | release to wave grant, uncontended | at most 12 cycles | | 10 cycles (bench) |
 | ticket latency | exactly L = 48 cycles | | every ticket of a quad that did not park (bench) |
 | memory BIST on the final netlists | passes | passes, with a planted fault (own check) | all 54 macros, planted faults in bank 2 and bank 5 found (own check) |
 | scan shift through every chain | passes | 4 chains (own check) | 28 chains through the six banks (own check) |
-| cells | planned 24,000 and 52,000 | 20,636 synthesized (B5) | 51,099 synthesized (T5) |
-| die area | 11,318 and 98,505 um2 | 11,317 um2 (B5) | 98,504 um2 (T5) |
-| power of the workload over its throughput window | | 17.12 mW (B5) | 19.98 mW of the top's own cells; 122.7 mW for the unit with six banks and 54 macros, which the top's IR analysis draws (T5) |
+| cells | planned 24,000 and 52,000 | 20,636 synthesized (B5) | 51,414 synthesized, 51,299 without buffers and ties, at most 78,000 (T6) |
+| die area | 11,318 and 98,505 um2 | 11,317 um2 (B5) | 98,504 um2 (T6) |
+| power of the workload over its throughput window | | 17.12 mW (B5) | 19.98 mW of the top's own cells; 122.7 mW for the unit with six banks and 54 macros, which the top's IR analysis draws (T6) |
 
 ## Layout of the repository
 
