@@ -91,7 +91,7 @@ Every port is registered directly behind its pin in the top, so the chip's
 clock tree must deliver ``clk_core`` to the engines' port registers balanced
 with the top's registers, which the clock reaches 427 ps after the block's pin
 at SS and 238 ps after it at FF. The table gives the clock latency of each
-register as sign-off's timing runs T5 (top) and B5 (bank) read it, from
+register as sign-off's timing runs T5 (top; T6 signs off the same layout) and B5 (bank) read it, from
 extracted parasitics with the specification's drive on the clock pin, as the
 mean over the registers with the range in parentheses.
 
