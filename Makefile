@@ -51,11 +51,13 @@ ci-floorplan: check-floorplan check-floorplan-fails
 .PHONY: layouts signoff-bank signoff-top own-checks flat-timing ir-reports
 layouts: views top-layout
 
+# SIGNOFF_FLAGS=--release applies the release bars to both levels' runs
+SIGNOFF_FLAGS ?=
 signoff-bank: views
-	signoff run signoff/rov_bank.toml
+	signoff run signoff/rov_bank.toml $(SIGNOFF_FLAGS)
 
 signoff-top: layouts signoff-bank
-	signoff run signoff/rov_top.toml
+	signoff run signoff/rov_top.toml $(SIGNOFF_FLAGS)
 
 # flat timing of the top with the six routed banks, each mode at SS and FF
 flat-timing:

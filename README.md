@@ -87,6 +87,7 @@ Debian package `rumur`. CI (`.ci/run`) installs nothing else.
 | `make model` | both protocol models with every rule, and each dropped rule's counterexample |
 | `make layouts` | both levels from RTL to GDS, with the hand-off views (LEF, Liberty per corner, netlist, SDC) |
 | `make signoff` | both levels to GDS, the ECO stage after routing, the whole sign-off of each, and the own checks |
+| `make signoff SIGNOFF_FLAGS=--release` | the same, with the release bars on both levels' runs: nothing may be open, and the figures must lie within 2% of `runs/signoff.csv` |
 | `make ir-hotspots` | the static drop's hot spots of each level with their causes, and the unit's figure per rail |
 | `make virus-report` | the workload's activity per bank against the power virus |
 | `make handoff` | the hand-off views and reports of both levels in `build/handoff`, with a manifest |
