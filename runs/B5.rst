@@ -90,5 +90,6 @@ compared against the ones B5 recorded:
    PASS  record       18 of 18 items passed
    SIGNOFF PASS rov_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run has not been made: it needs the top's whole run to
-pass first.
+The top's release run needed the top's whole run to pass first. Both
+levels' release runs were later made again in one ``make signoff`` from a
+clean checkout (R2 and R3, in ``R2.rst``).

@@ -85,9 +85,10 @@ at the virus power, and at 1.25 times it as the requirements state them.
      - stopped, four checks pending
      - SIGNOFF PASS
 
-The top's release run has not been made. With the audit it takes about
-four hours, and it compares its figures with the ones that this run wrote
-to ``runs/signoff.csv``, so it can start only after T6 has landed.
+The top's release run compares its figures with the ones that this run
+wrote to ``runs/signoff.csv``, so it could start only after T6 had landed.
+It was made as R3, within one ``make signoff`` from a clean checkout
+(``R2.rst``).
 
 After T6
 --------

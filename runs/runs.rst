@@ -238,3 +238,23 @@ overflow, DRC the router's violations after detailed routing.
      - 0
      - 98,504 um2 die
      - ``T6.rst``
+   * - R2
+     - rov_bank
+     - sign-off, release, in one clean ``make signoff``: PASS
+     - +29.7 ps
+     - 0
+     - +6.2 ps
+     - 0
+     - 0
+     - 11,317 um2 die
+     - ``R2.rst``
+   * - R3
+     - rov_top
+     - sign-off, release, in one clean ``make signoff``: PASS
+     - +46.6 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 98,504 um2 die
+     - ``R2.rst``
