@@ -10,7 +10,8 @@ status 0 after 4 hours 36 minutes.
 The layouts that the clean build made equal those behind B5 and T6 byte for
 byte. The SHA-256 sums of each level's final GDS, DEF and netlist, of the
 bank's LEF and of the top's synthesized netlist match the files that the
-earlier runs judged, so the figures below repeat theirs.
+earlier runs judged. Of the 92 figures that the bank's report gives and the
+100 of the top's, only the RTL simulation's run time differs from B5 and T6.
 
 Sign-off
 --------
@@ -98,3 +99,10 @@ Figures
    * - verdict
      - SIGNOFF PASS, B5 with its release run R1
      - SIGNOFF PASS with the release bars at both levels
+
+Hand-off
+--------
+
+``make handoff HANDOFF_BANK_RUN=R2 HANDOFF_TOP_RUN=R3`` then ran in the
+same clone in 37 seconds and gathered 32 files with ``MANIFEST.rst`` and
+``SHA256SUMS``, whose sums check. Its flat timing repeats the table above.

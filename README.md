@@ -11,30 +11,36 @@ SRAM macros.
 
 ![rov_top, routed, with the six banks and the monitor's keep-out](doc/pictures/rov_top_routed.png)
 
-**Status: signed off at both levels; release 1.0 not marked.** `rov_bank`
-gives SIGNOFF PASS (run B5) and passes its release run (R1). `rov_top` gives
-SIGNOFF PASS (run T6, at commit fdf4b8f), its timing audit included, and
-`signoff/pending` is empty. The own checks pass: flat timing of the top with
-the six routed banks in both modes at SS and FF, scan shift, the four-state
-reset, memory BIST on the final netlists, SLVT share, floorplan and IR at
-1.25 times the virus power. `make handoff` gathered the views and reports of
-B5 and T6 with their manifest.
+**Status: release 1.0, signed off at both levels.** One
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+0b19c7c gives SIGNOFF PASS with the release bars at `rov_bank` (run R2) and
+`rov_top` (run R3), with `signoff/pending` empty. In the same run every own
+check passes: flat timing of the top with the six routed banks in both modes
+at SS and FF, scan shift, the four-state reset, memory BIST on the final
+netlists with all 54 macros, SLVT share, floorplan and IR at 1.25 times the
+virus power. `make handoff` then gathered the views and reports of R2 and R3
+with their manifest. Release 1.0 is tagged `v1.0`.
 
-What is not done: the top's release run (`signoff run --release`) has not
-been made. It takes about four hours, most of it the timing audit, and
-compares its figures with the ones T6 recorded, so it could not follow T6
-within the working session. Release 1.0 is therefore not marked, and there
-is no tag `v1.0`. The two passes come from separate runs of each level on
-the layouts that the committed flow builds; one `make signoff` from a clean
-checkout, which runs both, has not been run end to end.
+What is not signed off:
+
+- Figures that involve the SRAMs rest on the kit's typical-only placeholder
+  memory views, read at every corner, and are estimates: the slack of paths
+  through a memory, and the power and IR drop, which count each macro at its
+  fixed figure.
+- Flat timing of the top with the banks is the project's own check, because
+  sign-off's levels check times the top against the bank's Liberty and does
+  not judge paths inside the bank.
+- Eight mutants survive sign-off's mutation check, four in the bank (5, 22,
+  28, 94) and four at the top (0, 19, 96, 98). The bench does not catch them,
+  and the run records give each one's reason.
 
 ## Targets and results
 
-Figures come from the layouts that the RTL and flow of commit 4baea5c build,
-and name the run that made them (`runs/runs.rst`). No file that a layout
-stage reads changed between that commit and fdf4b8f, at which T6 ran. B5 was
-run at commit facaf64; the flow changes between it and 4baea5c leave the
-bank's layout unchanged. Drops are at 1.25 times
+Figures come from the layouts that commit 0b19c7c builds, and name the run
+that made them (`runs/runs.rst`). The release runs R2 and R3 at that commit
+built both layouts from a clean checkout byte for byte equal to those of B5
+and T6, and repeated every figure that those runs report, the simulation's
+run time aside. Drops are at 1.25 times
 the virus power, of the 0.63 V supply at SS. Figures that involve the SRAMs rest on the kit's
 typical-only placeholder views and are estimates.
 
@@ -45,7 +51,7 @@ typical-only placeholder views and are estimates.
 | flat timing of the top with the six routed banks | 0 ps | | setup +45.4 ps at func SS, hold +6.1 ps at func FF; shift mode +494.3 and +8.1 ps (own check on T6 and B5) |
 | static IR drop per rail, each level's share | 1.0% bank, 2.0% top | VDD 0.23%, VSS 0.20% (B5) | VDD 1.23%, VSS 1.45% (T6) |
 | static IR drop per rail of the unit: the top at the worst bank's pins plus that bank's own | 3% | | VDD 1.46%, VSS 1.65% (T6 and B5, `make ir-hotspots`) |
-| SLVT share of cells | at most 35% | 1.2% (B5) | 20.4% (T5; T6 has the same netlist) |
+| SLVT share of cells | at most 35% | 1.2% (B5) | 20.4% (own check in the run of R3) |
 | workload throughput | 24 pixels per clock | 24.00 (bench) | 24.00 (bench) |
 | release to wave grant, uncontended | at most 12 cycles | | 10 cycles (bench) |
 | ticket latency | exactly L = 48 cycles | | every ticket of a quad that did not park (bench) |
