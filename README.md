@@ -19,7 +19,9 @@ check passes: flat timing of the top with the six routed banks in both modes
 at SS and FF, scan shift, the four-state reset, memory BIST on the final
 netlists with all 54 macros, SLVT share, floorplan and IR at 1.25 times the
 virus power. `make handoff` then gathered the views and reports of R2 and R3
-with their manifest. Release 1.0 is tagged `v1.0`.
+with their manifest. Release 1.0 is tagged `v1.0`, on the commit that
+marks it here, which differs from 0b19c7c only in the README and the run
+records.
 
 What is not signed off:
 
