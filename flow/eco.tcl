@@ -8,7 +8,7 @@ source flow/platform.tcl
 # the changed cells alone and routes their nets again. Every change is listed
 # in eco/changes.txt. When nothing fails it makes no change and says so.
 set eco $results/eco
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 
 # What the reports of 7_route found failing. Hold below the repair margin counts as failing too,

@@ -19,11 +19,13 @@ foreach inst [$block getInsts] {
 }
 
 # Setup first, then hold; the hold buffers can take setup slack back, so
-# setup is repaired once more after them.
+# setup is repaired once more after them. HOLD_REPAIR_OPTIONS keeps the hold
+# repair to the ends under the margin, where the router pads the others too.
 global_route -start_incremental
 if {$setup_failing} { repair_timing -setup -setup_margin $setup_margin }
 if {$hold_failing} {
-  repair_timing -hold -hold_margin $hold_margin
+  set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
   repair_timing -setup -setup_margin $setup_margin
 }
 

@@ -23,7 +23,8 @@ SCAN_CHAINS ?= clk_core:4
 
 export PLATFORM_DIR LEVEL RESULTS SDC_FUNC SDC_SHIFT MACRO_LEFS MACRO_LIBS THREADS
 SCAN_FIRST ?= 0
-ECO_HOLD_MARGIN ?= 5
+# the ECO stage restores the 10 ps of hold that the tree's repair aimed for
+ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 5
 CLOCK_MAX_SKEW ?= 40
 
@@ -92,7 +93,7 @@ $(RESULTS)/7_route.odb: $(STAMPS)/route.sum
 
 # ECO on the routed database, from extracted wires: see flow/eco.tcl
 ECO_FILES := flow/eco.sh flow/eco.tcl flow/eco_repair.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/eco_summary.py
-$(eval $(call stamp,eco,$(RESULTS)/7_route.odb $(LAYOUT_COMMON) $(SDC_SHIFT) $(ECO_FILES),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN)))
+$(eval $(call stamp,eco,$(RESULTS)/7_route.odb $(LAYOUT_COMMON) $(SDC_SHIFT) $(ECO_FILES),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(HOLD_REPAIR_OPTIONS)))
 $(RESULTS)/8_eco.odb: $(STAMPS)/eco.sum
 	ROUTER="$(ROUTER)" ROUTER_FLAGS="$(ROUTER_FLAGS)" flow/eco.sh
 

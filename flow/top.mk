@@ -117,7 +117,7 @@ $(TOP_RESULTS)/7_route.odb: $(TOP_STAMPS)/route.sum
 
 # fill, the final database, DEF, netlists and the GDS with the six banks' own layout
 # ECO on the routed database, as in the bank
-$(eval $(call top_stamp,eco,$(TOP_RESULTS)/7_route.odb $(TOP_COMMON) $(ECO_FILES),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN)))
+$(eval $(call top_stamp,eco,$(TOP_RESULTS)/7_route.odb $(TOP_COMMON) $(ECO_FILES),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(HOLD_REPAIR_OPTIONS)))
 $(TOP_RESULTS)/8_eco.odb: $(TOP_STAMPS)/eco.sum
 	$(TOP_ENV) ROUTER="$(ROUTER)" ROUTER_FLAGS="$(ROUTER_FLAGS)" flow/eco.sh
 
