@@ -129,11 +129,14 @@ B5 and T5 after (power over the throughput window, each bank at 17.12 mW).
    * - flat timing, func SS setup / FF hold
      - +24.1 / +8.6 ps (T4)
      - +45.4 / +6.1 ps
-   * - flat timing, shift SS setup / FF hold
-     - met (T4)
-     - +494.3 / +8.1 ps
+   * - flat timing, shift SS hold / FF hold
+     - +18.9 / +9.2 ps (T4)
+     - +22.8 / +8.1 ps
 
 TNS is zero at both levels, before and after. The bank's hold at FF came
 down by 2.4 ps, and flat hold with it, when its clock tree got the 40 ps
 skew bound that fixed B4's port skew; the grid change alone raised the
-flow's extracted hold from +8.6 to +9.3 ps. Both stay positive.
+flow's extracted hold from +8.6 to +9.3 ps. Both stay positive, but hold
+at FF in the bank and in flat timing ended below its figure before the grid
+work. The ECO stage now restores the tree's hold margin, which brings every
+slack back to its figure before the grid work or above it (``B6.rst``).

@@ -258,3 +258,33 @@ overflow, DRC the router's violations after detailed routing.
      - 0
      - 98,504 um2 die
      - ``R2.rst``
+   * - H1
+     - both levels
+     - ECO stage hold margin, on copies of B5 and T6
+     - +28.0 / +22.2 ps (flow)
+     - 0
+     - +10.1 / +10.1 ps (flow)
+     -
+     - 0
+     -
+     - ``B6.rst``
+   * - B6
+     - rov_bank
+     - sign-off, whole: PASS
+     - +27.3 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0
+     - 11,317 um2 die
+     - ``B6.rst``
+   * - H2
+     - rov_top
+     - sign-off parasitics and slack alone, with flat timing
+     - +33.2 ps
+     - 0
+     - +9.8 ps
+     -
+     -
+     - 98,504 um2 die
+     - ``B6.rst``
