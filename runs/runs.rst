@@ -288,3 +288,13 @@ overflow, DRC the router's violations after detailed routing.
      -
      - 98,504 um2 die
      - ``B6.rst``
+   * - T7
+     - rov_top
+     - sign-off size, placement and routing alone, recorded
+     -
+     -
+     -
+     - 0
+     - 0
+     - 98,504 um2 die
+     - ``B6.rst``
