@@ -294,7 +294,7 @@ overflow, DRC the router's violations after detailed routing.
      -
      -
      -
-     - 0
+     -
      - 0
      - 98,504 um2 die
      - ``B6.rst``
