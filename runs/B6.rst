@@ -188,3 +188,17 @@ in ``runs/signoff.csv``:
 The top's other recorded figures (slack, power, the timing audit's counts,
 the workload's window) stay as T6 recorded them; the release run compares
 each with them within 2%.
+
+The repair path with the new margin and option was run again on a copy of
+the routed bank under constraints with 20 ps more uncertainty
+(``make check-eco-repair``, as in E1). It ended with nothing failing:
+
+.. code-block:: text
+
+   func   FF               +144.3 0.0 0           +144.3 0.0 0     -13.5 -6026.6 1366             +9.2 0.0 0
+   ECO on 7_route: setup failing at 0 endpoints and hold failing or under 10 ps at 1368 before; 4829 cells
+   added, 64 resized, 91 moved, 0 removed, 9375 nets routed again
+   router DRC violations after the ECO: 0
+
+Hold there ends at +9.2 ps, under the 10 ps aimed for, and setup at SS at
++4.7 ps, under the stage's 5 ps setup margin; neither fails.
