@@ -439,6 +439,9 @@ BIST runs a March C- test on all 54 macros at once: ascending and descending
 elements over the 128 rows with all-zero and all-one words, ending with a read
 of zeros. Every ``*_ready`` stays low while it runs. At its end each bank runs
 the core-reset clearing (counter rows, tag valid bits) before any ready rises.
+Once the start is accepted, a macro is accessed only by the test and by the
+clearing after it, so each macro is read 640 times, the tag array is written
+640 times and each counter macro 768 times.
 ``STATUS[10]`` then holds the done flag, ``STATUS[11]`` the pass flag and the
 fail map one bit per macro, until the next start request. A start request
 while BIST runs is refused and sets ``ERROR[16]``, and BIST goes on. A core reset during BIST

@@ -96,7 +96,9 @@ Runs
        ``ERROR``. The first access after each reset must return ``ID``, and the
        core traffic is unaffected.
    * - ``+test=bist``
-     - BIST passing, then traffic on a tile seen before BIST. Planted stuck-at
+     - BIST passing, with every macro's reads and writes counted while it runs
+       (640 reads, and 640 writes or 768 with the clearing), then traffic on
+       a tile seen before BIST. Planted stuck-at
        faults in the serve macro of quadrant 1 of bank 2 and in the tag array
        of bank 5, each reported in exactly its fail-map bit (23 and 53). BIST
        refused with a granted wave holding tickets (``ERROR[16]``), with

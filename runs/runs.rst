@@ -298,3 +298,13 @@ overflow, DRC the router's violations after detailed routing.
      - 0
      - 98,504 um2 die
      - ``B6.rst``
+   * - M4
+     - both levels
+     - mutants alone, with BIST's macro accesses counted
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``M4.rst``

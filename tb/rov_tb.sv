@@ -874,6 +874,26 @@ module rov_tb;
     end
   endtask
 
+  // March C- reads and writes each of the 128 rows five times, and the
+  // clearing after it writes every counter row once more
+  task automatic check_bist_operations();
+    int macros;
+    int expected_writes;
+    macros = 0;
+    foreach (rov_macro_fault::counter_macro[name]) begin
+      macros++;
+      expected_writes = rov_macro_fault::counter_macro[name] ? 6 * 128 : 5 * 128;
+      if (!rov_macro_fault::reads.exists(name) || rov_macro_fault::reads[name] != 5 * 128)
+        fail($sformatf("BIST read %s %0d times, not %0d", name,
+          rov_macro_fault::reads.exists(name) ? rov_macro_fault::reads[name] : 0, 5 * 128));
+      if (!rov_macro_fault::writes.exists(name) || rov_macro_fault::writes[name] != expected_writes)
+        fail($sformatf("BIST wrote %s %0d times, not %0d", name,
+          rov_macro_fault::writes.exists(name) ? rov_macro_fault::writes[name] : 0, expected_writes));
+    end
+    if (macros != 54)
+      fail($sformatf("BIST reached %0d macros, not 54", macros));
+  endtask
+
   task automatic simple_wave(int e, int b, int h, int k, int first_pos, longint earliest, output rov_wave wave);
     int x [8];
     int y [8];
@@ -930,9 +950,14 @@ module rov_tb;
     simple_wave(0, 0, 7, 0, 0, cycle, wave);
     simple_wave(0, 0, 7, 0, 0, cycle, wave);
     wait_idle(2000);
+    // the pipelines drain within the 56 cycles that a BIST start allows them
+    cycles(56);
+    rov_macro_fault::start_count();
     run_bist(passed, refused, fail_map);
+    rov_macro_fault::counting = 1'b0;
     if (refused || !passed || fail_map != 0)
       fail($sformatf("clean BIST: refused %0d passed %0d fail map %h", refused, passed, fail_map));
+    check_bist_operations();
     if (long_low_count == 0)
       fail("ready did not stay low while BIST ran");
     model.bist_clear(cycle);

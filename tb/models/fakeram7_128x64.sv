@@ -23,6 +23,8 @@ module fakeram7_128x64 (
       memory[addr_in] <= wd_in;
     if (ce_in && !we_in)
       rd_out <= read_word;
+    if (ce_in && rov_macro_fault::counting)
+      rov_macro_fault::count($sformatf("%m"), 1'b0, we_in);
   end
 
 endmodule

@@ -25,11 +25,15 @@ module fakeregfile_128x64 (
   always_ff @(posedge rclk) begin
     if (ren_in)
       rdata_out <= read_word;
+    if (ren_in && rov_macro_fault::counting)
+      rov_macro_fault::count($sformatf("%m"), 1'b1, 1'b0);
   end
 
   always_ff @(posedge wclk) begin
     if (wen_in)
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    if (wen_in && rov_macro_fault::counting)
+      rov_macro_fault::count($sformatf("%m"), 1'b1, 1'b1);
   end
 
 endmodule

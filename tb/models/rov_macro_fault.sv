@@ -51,4 +51,27 @@ package rov_macro_fault;
     return 1'b1;
   endfunction
 
+  // operation counts per macro, while the bench counts
+  bit counting = 1'b0;
+  int reads [string];
+  int writes [string];
+  bit counter_macro [string];
+
+  function automatic void start_count();
+    reads.delete();
+    writes.delete();
+    counter_macro.delete();
+    counting = 1'b1;
+  endfunction
+
+  function automatic void count(input string instance_path, input bit is_counter, input bit is_write);
+    string name;
+    name = plain_path(instance_path);
+    counter_macro[name] = is_counter;
+    if (is_write)
+      writes[name] = writes.exists(name) ? writes[name] + 1 : 1;
+    else
+      reads[name] = reads.exists(name) ? reads[name] + 1 : 1;
+  endfunction
+
 endpackage
