@@ -89,9 +89,9 @@ Clock insertion delay
 
 Every port is registered directly behind its pin in the top, so the chip's
 clock tree must deliver ``clk_core`` to the engines' port registers balanced
-with the top's registers, which the clock reaches 427 ps after the block's pin
-at SS and 238 ps after it at FF. The table gives the clock latency of each
-register as sign-off's timing runs T5 (top; T6 signs off the same layout) and B5 (bank) read it, from
+with the top's registers, which the clock reaches 433 ps after the block's pin
+at SS and 250 ps after it at FF. The table gives the clock latency of each
+register as sign-off's timing runs R5 (top) and R4 (bank) read it, from
 extracted parasitics with the specification's drive on the clock pin, as the
 mean over the registers with the range in parentheses.
 
@@ -104,16 +104,16 @@ mean over the registers with the range in parentheses.
      - FF (ps)
    * - ``clk_core``
      - 17,934 registers of the top
-     - 427 (417 to 444)
-     - 238 (230 to 249)
+     - 433 (419 to 449)
+     - 250 (241 to 259)
    * - ``clk_core``
      - 5,046 registers of one bank, from the bank's clock pin
      - 220 (206 to 248)
      - 117 (110 to 129)
    * - ``clk_reg``
      - 92 registers of the top
-     - 105 (104 to 106)
-     - 53 (52 to 54)
+     - 128 (127 to 129)
+     - 66 (66 to 67)
 
 A bank's registers are clocked through its own tree after the bank's clock
 pin, which the top's tree reaches ahead of its own registers. That matters

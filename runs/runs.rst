@@ -308,3 +308,23 @@ overflow, DRC the router's violations after detailed routing.
      -
      -
      - ``M4.rst``
+   * - R4
+     - rov_bank
+     - sign-off, release, in one clean ``make signoff``: PASS
+     - +27.3 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0
+     - 11,317 um2 die
+     - ``R4.rst``
+   * - R5
+     - rov_top
+     - sign-off, release, in one clean ``make signoff``: PASS
+     - +33.2 ps
+     - 0
+     - +9.8 ps
+     - 0
+     - 0
+     - 98,504 um2 die
+     - ``R4.rst``

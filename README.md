@@ -11,17 +11,24 @@ SRAM macros.
 
 ![rov_top, routed, with the six banks and the monitor's keep-out](doc/pictures/rov_top_routed.png)
 
-**Status: release 1.0, signed off at both levels.** One
+**Status: release 1.0.1, signed off at both levels.** One
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-0b19c7c gives SIGNOFF PASS with the release bars at `rov_bank` (run R2) and
-`rov_top` (run R3), with `signoff/pending` empty. In the same run every own
+db7f3ae gives SIGNOFF PASS with the release bars at `rov_bank` (run R4) and
+`rov_top` (run R5), with `signoff/pending` empty. In the same run every own
 check passes: flat timing of the top with the six routed banks in both modes
 at SS and FF, scan shift, the four-state reset, memory BIST on the final
 netlists with all 54 macros, SLVT share, floorplan and IR at 1.25 times the
-virus power. `make handoff` then gathered the views and reports of R2 and R3
-with their manifest. Release 1.0 is tagged `v1.0`, on the commit that
-marks it here, which differs from 0b19c7c only in the README and the run
-records.
+virus power. `make handoff` then gathered the views and reports of R4 and R5
+with their manifest. Release 1.0.1 is tagged `v1.0.1`, on the commit that
+marks it here. It differs from db7f3ae in the bench's count of BIST's macro
+accesses (`runs/M4.rst`), which the release runs did not include, and in
+documents and run records.
+
+Release 1.0.1 replaces release 1.0 (tag `v1.0`, runs R2 and R3), whose
+layouts held less hold at FF than before the grid work, 2.4 ps less in the
+bank and 2.5 ps less in flat timing. The ECO stage now restores the clock tree's hold margin
+(`runs/B6.rst`), and every slack is at or above its figure before the grid
+work.
 
 What is not signed off:
 
@@ -32,36 +39,36 @@ What is not signed off:
 - Flat timing of the top with the banks is the project's own check, because
   sign-off's levels check times the top against the bank's Liberty and does
   not judge paths inside the bank.
-- Eight mutants survive sign-off's mutation check, four in the bank (5, 22,
-  28, 94) and four at the top (0, 19, 96, 98). The bench does not catch them,
-  and the run records give each one's reason.
+- Six mutants survive sign-off's mutation check, four in the bank (5, 22,
+  28, 94) and two at the top (0, 96), with the bench of the tagged commit
+  (M4). The bench does not catch them, and the run records give each one's
+  reason. The release run R5, with the earlier bench, also left 19 and 98.
 
 ## Targets and results
 
-Figures come from the layouts that commit 0b19c7c builds, and name the run
-that made them (`runs/runs.rst`). The release runs R2 and R3 at that commit
-built both layouts from a clean checkout byte for byte equal to those of B5
-and T6, and repeated every figure that those runs report, the simulation's
-run time aside. Drops are at 1.25 times
-the virus power, of the 0.63 V supply at SS. Figures that involve the SRAMs rest on the kit's
-typical-only placeholder views and are estimates.
+Figures come from the layouts that commit db7f3ae builds, and name the run
+that made them (`runs/runs.rst`). R4 and R5 built both layouts from a clean
+checkout byte for byte equal to those that B6 and H2 judged. Drops are at
+1.25 times the virus power, of the 0.63 V supply at SS. Figures that involve
+the SRAMs rest on the kit's typical-only placeholder views and are
+estimates.
 
 | target (the Bigeye-ROV requirements, Targets) | limit | rov_bank | rov_top |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 900 MHz | 0 ps | +29.7 ps (B5) | +46.6 ps (T6) |
-| hold at SS and FF | 0 ps | +6.2 ps at FF (B5) | +8.1 ps at FF (T6) |
-| flat timing of the top with the six routed banks | 0 ps | | setup +45.4 ps at func SS, hold +6.1 ps at func FF; shift mode +494.3 and +8.1 ps (own check on T6 and B5) |
-| static IR drop per rail, each level's share | 1.0% bank, 2.0% top | VDD 0.23%, VSS 0.20% (B5) | VDD 1.23%, VSS 1.45% (T6) |
-| static IR drop per rail of the unit: the top at the worst bank's pins plus that bank's own | 3% | | VDD 1.46%, VSS 1.65% (T6 and B5, `make ir-hotspots`) |
-| SLVT share of cells | at most 35% | 1.2% (B5) | 20.4% (own check in the run of R3) |
+| setup at SS 0.63 V 100 C, 900 MHz | 0 ps | +27.3 ps (R4) | +33.2 ps (R5) |
+| hold at SS and FF | 0 ps | +9.5 ps at FF (R4) | +9.8 ps at FF (R5) |
+| flat timing of the top with the six routed banks | 0 ps | | setup +33.8 ps at func SS, hold +9.5 ps at func FF; shift mode +528.4 and +9.8 ps (own check on R5 and R4) |
+| static IR drop per rail, each level's share | 1.0% bank, 2.0% top | VDD 0.23%, VSS 0.20% (R4) | VDD 1.23%, VSS 1.45% (R5) |
+| static IR drop per rail of the unit: the top at the worst bank's pins plus that bank's own | 3% | | VDD 1.46%, VSS 1.65% (R5 and R4, `make ir-hotspots`) |
+| SLVT share of cells | at most 35% | 1.2% (own check in the run of R4) | 17.7% (own check in the run of R5) |
 | workload throughput | 24 pixels per clock | 24.00 (bench) | 24.00 (bench) |
 | release to wave grant, uncontended | at most 12 cycles | | 10 cycles (bench) |
 | ticket latency | exactly L = 48 cycles | | every ticket of a quad that did not park (bench) |
 | memory BIST on the final netlists | passes | passes, with a planted fault (own check) | all 54 macros, planted faults in bank 2 and bank 5 found (own check) |
 | scan shift through every chain | passes | 4 chains (own check) | 28 chains through the six banks (own check) |
-| cells | planned 24,000 and 52,000 | 20,636 synthesized (B5) | 51,414 synthesized, 51,299 without buffers and ties, at most 78,000 (T6) |
-| die area | 11,318 and 98,505 um2 | 11,317 um2 (B5) | 98,504 um2 (T6) |
-| power of the workload over its throughput window | | 17.12 mW (B5) | 19.98 mW of the top's own cells; 122.7 mW for the unit with six banks and 54 macros, which the top's IR analysis draws (T6) |
+| cells | planned 24,000 and 52,000 | 20,636 synthesized (R4) | 50,915 synthesized, 50,806 without buffers and ties, at most 78,000 (R5) |
+| die area | 11,318 and 98,505 um2 | 11,317 um2 (R4) | 98,504 um2 (R5) |
+| power of the workload over its throughput window | | 17.12 mW (R4) | 18.52 mW of the top's own cells; 121.2 mW for the unit with six banks and 54 macros, which the top's IR analysis draws (R5) |
 
 ## Layout of the repository
 
