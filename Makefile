@@ -64,9 +64,11 @@ flat-timing:
 	for mode in func shift; do for corner in SS FF; do \
 	  FLAT_TOP=build/signoff/rov_top FLAT_BANK=build/signoff/rov_bank FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	    PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit scripts/flat_timing.tcl > build/signoff/flat_$${mode}_$${corner}.log 2>&1; \
-	  grep -E '^(PASS|FAIL|flat)' build/signoff/flat_$${mode}_$${corner}.log; \
+	  grep -E '^(PASS|FAIL|flat|unconstrained)' build/signoff/flat_$${mode}_$${corner}.log; \
 	done; done
-	! grep -l '^FAIL' build/signoff/flat_*.log
+	for mode in func shift; do for corner in SS FF; do \
+	  grep -q '^PASS' build/signoff/flat_$${mode}_$${corner}.log || { echo "flat $$mode $$corner did not pass"; exit 1; }; \
+	done; done
 
 # static drop at 1.25 times the virus power, from each level's sign-off run, with the hot spots
 # of each level and the unit's figure per rail

@@ -1,8 +1,8 @@
 source flow/platform.tcl
 
 # Setup and hold of a routed stage in one mode at one corner, from the wires
-# that the ECO stage extracted, with the mode's SDC as committed (the scan
-# enable held as sign-off holds it). One session a mode and corner.
+# that the ECO stage extracted, with the mode's SDC as committed. One session
+# a mode and corner.
 set stage $::env(STAGE)
 set mode $::env(MODE)
 set eco $results/eco
@@ -11,6 +11,14 @@ source $kit/setRC.tcl
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
 set_propagated_clock [all_clocks]
+
+# The timer passes no rising edge through an ICG whose SE is held at 1, which would leave the
+# registers behind every clock gate untimed in shift. Hold the enable at the scan flops alone.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 read_spef $eco/$stage.spef
 
 set report $eco/${stage}_${mode}_$corner

@@ -328,3 +328,13 @@ overflow, DRC the router's violations after detailed routing.
      - 0
      - 98,504 um2 die
      - ``R4.rst``
+   * - F1
+     - both levels
+     - flat timing of R4 and R5, registers behind clock gates timed in shift
+     - +33.8 ps
+     - 0
+     - +9.5 ps
+     -
+     -
+     -
+     - ``F1.rst``

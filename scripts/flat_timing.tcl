@@ -1,6 +1,6 @@
 # usage: sta -exit scripts/flat_timing.tcl, with FLAT_TOP and FLAT_BANK set to the
 # sign-off out folders of rov_top and rov_bank, FLAT_MODE (func or shift) and
-# FLAT_CORNER (SS or FF); exits 1 on a negative slack or a missing input
+# FLAT_CORNER (SS or FF); exits 1 on a negative slack, an untimed endpoint or a missing input
 foreach name {FLAT_TOP FLAT_BANK FLAT_MODE FLAT_CORNER PLATFORM_DIR} {
   if {![info exists ::env($name)]} {
     puts "FAIL: $name is not set"
@@ -51,6 +51,15 @@ set clock_tree_built 1
 read_sdc constraints/rov_top/$mode.sdc
 set_propagated_clock [all_clocks]
 
+# The timer passes no rising edge through an ICG whose SE is held at 1, so the shift mode's
+# case on scan_en would leave every register behind a clock gate untimed. The enable is held
+# at the scan flops instead, and the gates pass the clock as they do on the tester.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
+
 # the macros have one view for every corner, so they take the derate of a typical view
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64}]
@@ -63,9 +72,38 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 report_tns
 
+# every endpoint timed, except the clock gates' SE pins in shift, which the tester holds at 1
+# and which therefore carry no transition
+sta::with_output_to_variable unconstrained_report { check_setup -verbose -unconstrained_endpoints }
+set listed {}
+set stated 0
+foreach line [split $unconstrained_report "\n"] {
+  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> stated]} { continue }
+  if {[regexp {^  (\S+)$} $line -> pin]} {
+    lappend listed $pin
+    continue
+  }
+  if {[string trim $line] ne ""} { puts "timer: $line" }
+}
+if {[llength $listed] != $stated} {
+  puts "FAIL: the timer states $stated unconstrained endpoints and lists [llength $listed]"
+  exit 1
+}
+set unconstrained {}
+foreach pin $listed {
+  set cell [get_cells -quiet [file dirname $pin]]
+  if {$mode eq "shift" && [file tail $pin] eq "SE" && $cell ne "" && [string match ICG* [get_property $cell ref_name]]} { continue }
+  lappend unconstrained $pin
+}
+puts "unconstrained endpoints: [llength $unconstrained]"
+foreach pin [lrange $unconstrained 0 19] {
+  puts "  $pin"
+}
+
 set failed 0
 if {$corner eq "SS" && $setup < 0} { set failed 1 }
 if {$hold < 0} { set failed 1 }
+if {[llength $unconstrained] > 0} { set failed 1 }
 if {$failed} {
   puts "FAIL: flat $mode $corner"
   exit 1

@@ -38,7 +38,10 @@ What is not signed off:
   fixed figure.
 - Flat timing of the top with the banks is the project's own check, because
   sign-off's levels check times the top against the bank's Liberty and does
-  not judge paths inside the bank.
+  not judge paths inside the bank. In the release run its shift mode left
+  the scan inputs of the registers behind clock gates untimed (27,036
+  endpoints). The check now times them and fails on any untimed endpoint,
+  and on the layouts of R4 and R5 it passes (`runs/F1.rst`).
 - Six mutants survive sign-off's mutation check, four in the bank (5, 22,
   28, 94) and two at the top (0, 96), with the bench of the tagged commit
   (M4). The bench does not catch them, and the run records give each one's
@@ -57,7 +60,7 @@ estimates.
 |---|---|---|---|
 | setup at SS 0.63 V 100 C, 900 MHz | 0 ps | +27.3 ps (R4) | +33.2 ps (R5) |
 | hold at SS and FF | 0 ps | +9.5 ps at FF (R4) | +9.8 ps at FF (R5) |
-| flat timing of the top with the six routed banks | 0 ps | | setup +33.8 ps at func SS, hold +9.5 ps at func FF; shift mode +528.4 and +9.8 ps (own check on R5 and R4) |
+| flat timing of the top with the six routed banks | 0 ps | | setup +33.8 ps at func SS, hold +9.5 ps at func FF; shift mode +528.4 and +9.5 ps, every endpoint timed (own check on R5 and R4, run F1) |
 | static IR drop per rail, each level's share | 1.0% bank, 2.0% top | VDD 0.23%, VSS 0.20% (R4) | VDD 1.23%, VSS 1.45% (R5) |
 | static IR drop per rail of the unit: the top at the worst bank's pins plus that bank's own | 3% | | VDD 1.46%, VSS 1.65% (R5 and R4, `make ir-hotspots`) |
 | SLVT share of cells | at most 35% | 1.2% (own check in the run of R4) | 17.7% (own check in the run of R5) |
