@@ -277,3 +277,17 @@ Results go to ``build/checks``.
        inner stages as hints for the proof, and its netlist must match the
        flow's byte for byte. An undecided proof fails.
      - one AND gate turned into an OR gate
+
+Flat timing
+-----------
+
+``make flat-timing`` times the top's final netlist with the six banks'
+netlists, each with its own extracted parasitics, in both modes at SS and FF,
+with the top's SDC of the mode (``scripts/flat_timing.tcl``). It fails on a
+negative setup slack at SS, a negative hold slack at either corner, and any
+endpoint that the timer leaves unconstrained. In shift mode the case on
+``scan_en`` is moved from the port to the scan flops' SE pins, because the
+timer passes no clock edge through an ICG whose SE is held at 1. The clock
+gates' own SE pins are then the only endpoints allowed to stay untimed. The
+check has no companion target. Its failure on the shift mode without that
+change, which left 27,036 scan inputs untimed, is recorded in run F1.
