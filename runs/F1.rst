@@ -67,3 +67,10 @@ that it wrote were byte for byte the same. The bank's shift setup slack in
 its reports fell from +8,661.0 to +8,338.0 ps at SS, the paths behind the
 gates now counted. Sign-off was not run again, because the layouts did not
 change.
+
+One step still reads shift mode with the case on ``scan_en``: the top's hold
+repair for the reset pins after the clock tree (``flow/rov_top/hold_shift.tcl``).
+It does not see the registers behind clock gates. Their scan inputs get hold
+repair in the functional sessions of every stage, where ``scan_en`` is left
+free, and sign-off and the flat check time them. The step was left as it is,
+because changing it would change the top's layout for no path that fails.
