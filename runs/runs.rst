@@ -338,3 +338,23 @@ overflow, DRC the router's violations after detailed routing.
      -
      -
      - ``F1.rst``
+   * - R6
+     - rov_bank
+     - sign-off, release, in a second clean ``make signoff``: PASS
+     - +27.3 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0
+     - 11,317 um2 die
+     - ``R6.rst``
+   * - R7
+     - rov_top
+     - sign-off, release, in a second clean ``make signoff``: PASS
+     - +33.2 ps
+     - 0
+     - +9.8 ps
+     - 0
+     - 0
+     - 98,504 um2 die
+     - ``R6.rst``

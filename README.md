@@ -24,6 +24,12 @@ marks it here. It differs from db7f3ae in the bench's count of BIST's macro
 accesses (`runs/M4.rst`), which the release runs did not include, and in
 documents and run records.
 
+A second clean `make signoff SIGNOFF_FLAGS=--release`, at commit d633409,
+whose flat check times the registers behind clock gates in shift mode
+(`runs/F1.rst`), built the same layouts byte for byte and gives SIGNOFF PASS
+again at `rov_bank` (run R6) and `rov_top` (run R7), with every own check
+passing in the same run (`runs/R6.rst`).
+
 Release 1.0.1 replaces release 1.0 (tag `v1.0`, runs R2 and R3), whose
 layouts held less hold at FF than before the grid work, 2.4 ps less in the
 bank and 2.5 ps less in flat timing. The ECO stage now restores the clock tree's hold margin
@@ -45,7 +51,7 @@ What is not signed off:
 - Six mutants survive sign-off's mutation check, four in the bank (5, 22,
   28, 94) and two at the top (0, 96), with the bench of the tagged commit
   (M4). The bench does not catch them, and the run records give each one's
-  reason. The release run R5, with the earlier bench, also left 19 and 98.
+  reason. The release run R5, with the earlier bench, also left 19 and 98, and R6 and R7 leave the same six.
 
 ## Targets and results
 
@@ -60,7 +66,7 @@ estimates.
 |---|---|---|---|
 | setup at SS 0.63 V 100 C, 900 MHz | 0 ps | +27.3 ps (R4) | +33.2 ps (R5) |
 | hold at SS and FF | 0 ps | +9.5 ps at FF (R4) | +9.8 ps at FF (R5) |
-| flat timing of the top with the six routed banks | 0 ps | | setup +33.8 ps at func SS, hold +9.5 ps at func FF; shift mode +528.4 and +9.5 ps, every endpoint timed (own check on R5 and R4, run F1) |
+| flat timing of the top with the six routed banks | 0 ps | | setup +33.8 ps at func SS, hold +9.5 ps at func FF; shift mode +528.4 and +9.5 ps, every endpoint timed (own check on R5 and R4, run F1, and in the run of R7) |
 | static IR drop per rail, each level's share | 1.0% bank, 2.0% top | VDD 0.23%, VSS 0.20% (R4) | VDD 1.23%, VSS 1.45% (R5) |
 | static IR drop per rail of the unit: the top at the worst bank's pins plus that bank's own | 3% | | VDD 1.46%, VSS 1.65% (R5 and R4, `make ir-hotspots`) |
 | SLVT share of cells | at most 35% | 1.2% (own check in the run of R4) | 17.7% (own check in the run of R5) |
