@@ -70,6 +70,34 @@ flat-timing:
 	  grep -q '^PASS' build/signoff/flat_$${mode}_$${corner}.log || { echo "flat $$mode $$corner did not pass"; exit 1; }; \
 	done; done
 
+# The flat check must fail, for the reason given, on a bank folder without its netlist, on constraints
+# that the routed unit misses at SS, and on outputs left without a delay. The two timing cases run
+# side by side.
+FLAT_FAILS := build/flat_fails
+.PHONY: flat-timing-fails
+flat-timing-fails:
+	rm -rf $(FLAT_FAILS) && mkdir -p $(FLAT_FAILS)/empty_bank
+	sed -f tests/cases/flat_unconstrained_func.sed constraints/rov_top/func.sdc > $(FLAT_FAILS)/unconstrained_func.sdc
+	! cmp -s constraints/rov_top/func.sdc $(FLAT_FAILS)/unconstrained_func.sdc
+	! FLAT_TOP=build/signoff/rov_top FLAT_BANK=$(FLAT_FAILS)/empty_bank FLAT_MODE=func FLAT_CORNER=SS \
+	  PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_FAILS)/missing.log 2>&1
+	grep -q '^FAIL: missing $(FLAT_FAILS)/empty_bank/layout/final.v$$' $(FLAT_FAILS)/missing.log
+	for sdc in tests/cases/flat_tight_func.sdc $(FLAT_FAILS)/unconstrained_func.sdc; do \
+	  name=$$(basename $$sdc _func.sdc | sed 's/^flat_//'); \
+	  ( FLAT_TOP=build/signoff/rov_top FLAT_BANK=build/signoff/rov_bank FLAT_MODE=func FLAT_CORNER=SS \
+	    FLAT_SDC=$$sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_FAILS)/$$name.log 2>&1; echo $$? > $(FLAT_FAILS)/$$name.status ) & \
+	done; wait
+	grep -E '^(PASS|FAIL|flat|unconstrained)' $(FLAT_FAILS)/tight.log $(FLAT_FAILS)/unconstrained.log
+	test "$$(cat $(FLAT_FAILS)/tight.status)" = 1
+	grep -q '^FAIL: flat func SS$$' $(FLAT_FAILS)/tight.log
+	grep -Eq '^flat func SS: setup -[0-9.]+ ps, hold -[0-9.]+ ps$$' $(FLAT_FAILS)/tight.log
+	grep -q '^unconstrained endpoints: 0$$' $(FLAT_FAILS)/tight.log
+	test "$$(cat $(FLAT_FAILS)/unconstrained.status)" = 1
+	grep -q '^FAIL: flat func SS$$' $(FLAT_FAILS)/unconstrained.log
+	grep -Eq '^flat func SS: setup [0-9.]+ ps, hold [0-9.]+ ps$$' $(FLAT_FAILS)/unconstrained.log
+	grep -Eq '^unconstrained endpoints: [1-9][0-9]*$$' $(FLAT_FAILS)/unconstrained.log
+
 # static drop at 1.25 times the virus power, from each level's sign-off run, with the hot spots
 # of each level and the unit's figure per rail
 IR_RUN_BANK ?= build/signoff/rov_bank
@@ -101,7 +129,7 @@ ir-hotspots-fails:
 	  --current VDD=tests/cases/ir_hotspots/VDD.current.csv VSS=tests/cases/ir_hotspots/VSS.current.csv \
 	  --power tests/cases/ir_hotspots/instances.tsv --def tests/cases/ir_hotspots/no_macro.def --out build/hotspots_fails/bad_row
 
-own-checks: checks checks-top flat-timing ir-reports ir-hotspots check-floorplan
+own-checks: checks checks-top flat-timing flat-timing-fails ir-reports ir-hotspots check-floorplan
 	python3 scripts/slvt_share.py build/bank/final.v
 	python3 scripts/slvt_share.py build/top/final.v
 

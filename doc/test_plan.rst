@@ -288,6 +288,16 @@ negative setup slack at SS, a negative hold slack at either corner, and any
 endpoint that the timer leaves unconstrained. In shift mode the case on
 ``scan_en`` is moved from the port to the scan flops' SE pins, because the
 timer passes no clock edge through an ICG whose SE is held at 1. The clock
-gates' own SE pins are then the only endpoints allowed to stay untimed. The
-check has no companion target. Its failure on the shift mode without that
-change, which left 27,036 scan inputs untimed, is recorded in run F1.
+gates' own SE pins are then the only endpoints allowed to stay untimed.
+
+``make flat-timing-fails`` runs the check in functional mode at SS on three
+spoiled inputs, and each must fail for its own reason: a bank folder without
+its netlist, constraints from ``tests/cases`` with 40 ps more setup and 30 ps
+more hold uncertainty on the core clock, which the unit misses in both
+slacks, and the committed constraints with the grant outputs' delays deleted
+by a script from ``tests/cases``, which leaves those ports unconstrained while
+both slacks stay positive. The timer does not list an output whose delay was
+set and then removed by ``unset_output_delay``, so the check would miss one
+removed in that way. ``make signoff`` runs the target after the check
+itself. The check's failure on the shift mode without the move of the case,
+which left 27,036 scan inputs untimed, is recorded in run F1.

@@ -338,6 +338,16 @@ overflow, DRC the router's violations after detailed routing.
      -
      -
      - ``F1.rst``
+   * - F2
+     - both levels
+     - flat timing of R6 and R7 on three spoiled inputs: each fails
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``F2.rst``
    * - R6
      - rov_bank
      - sign-off, release, in a second clean ``make signoff``: PASS

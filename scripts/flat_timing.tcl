@@ -1,6 +1,7 @@
 # usage: sta -exit scripts/flat_timing.tcl, with FLAT_TOP and FLAT_BANK set to the
 # sign-off out folders of rov_top and rov_bank, FLAT_MODE (func or shift) and
-# FLAT_CORNER (SS or FF); exits 1 on a negative slack, an untimed endpoint or a missing input
+# FLAT_CORNER (SS or FF), and FLAT_SDC in place of the mode's SDC where given; exits 1
+# on a negative slack, an untimed endpoint or a missing input
 foreach name {FLAT_TOP FLAT_BANK FLAT_MODE FLAT_CORNER PLATFORM_DIR} {
   if {![info exists ::env($name)]} {
     puts "FAIL: $name is not set"
@@ -12,9 +13,10 @@ set bank $::env(FLAT_BANK)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set kit $::env(PLATFORM_DIR)
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/rov_top/$mode.sdc"}]
 
 set inputs [list $top/layout/final.v $bank/layout/final.v $top/parasitics/$corner.spef $bank/parasitics/$corner.spef \
-  constraints/rov_top/$mode.sdc build/lib/fakeram7_128x64.lib build/lib/fakeregfile_128x64.lib]
+  $sdc build/lib/fakeram7_128x64.lib build/lib/fakeregfile_128x64.lib]
 foreach file $inputs {
   if {![file exists $file]} {
     puts "FAIL: missing $file"
@@ -48,7 +50,7 @@ foreach instance $banks {
 }
 
 set clock_tree_built 1
-read_sdc constraints/rov_top/$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # The timer passes no rising edge through an ICG whose SE is held at 1, so the shift mode's
