@@ -68,6 +68,11 @@ every endpoint in both modes, and its figures equal those of F1:
    check_floorplan: PASS                             bank and top
    SLVT share 1.2% of 24772 cells, 17.7% of 68142 cells (limit 35%)
 
-``make handoff`` was not run on R6 and R7. The hand-off of release 1.0.1,
-from R4 and R5, holds the same layouts and views, and its flat timing logs
-are those of the check before F1.
+``make handoff HANDOFF_BANK_RUN=R6 HANDOFF_TOP_RUN=R7`` was then run in a
+clone of commit cafc868 on the outputs of R6 and R7. No stage was redone, and
+it gathered the views and reports in 35 seconds. Its manifest names R6 and
+R7, its four flat timing logs are those of the corrected check, each ending
+in ``unconstrained endpoints: 0`` and ``PASS``, and its timing summary gives
+the figures above. The hand-off of release 1.0.1, from R4 and R5, holds the
+same layouts and views, but its flat timing logs are those of the check
+before F1.

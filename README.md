@@ -28,7 +28,8 @@ A second clean `make signoff SIGNOFF_FLAGS=--release`, at commit d633409,
 whose flat check times the registers behind clock gates in shift mode
 (`runs/F1.rst`), built the same layouts byte for byte and gives SIGNOFF PASS
 again at `rov_bank` (run R6) and `rov_top` (run R7), with every own check
-passing in the same run (`runs/R6.rst`).
+passing in the same run (`runs/R6.rst`). `make handoff` then gathered the
+views and reports of R6 and R7, with the corrected flat timing logs.
 
 Release 1.0.1 replaces release 1.0 (tag `v1.0`, runs R2 and R3), whose
 layouts held less hold at FF than before the grid work, 2.4 ps less in the
@@ -48,6 +49,8 @@ What is not signed off:
   the scan inputs of the registers behind clock gates untimed (27,036
   endpoints). The check now times them and fails on any untimed endpoint,
   and on the layouts of R4 and R5 it passes (`runs/F1.rst`).
+  `make flat-timing-fails` shows it failing on three spoiled inputs
+  (`runs/F2.rst`).
 - Six mutants survive sign-off's mutation check, four in the bank (5, 22,
   28, 94) and two at the top (0, 96), with the bench of the tagged commit
   (M4). The bench does not catch them, and the run records give each one's
