@@ -8,6 +8,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/virus.mk
+include eco/eco.mk
 
 .PHONY: bench ci ci-function ci-bank ci-equivalence ci-early ci-floorplan check-placed check-placed-fails signoff
 
@@ -53,11 +54,13 @@ layouts: views top-layout
 
 # SIGNOFF_FLAGS=--release applies the release bars to both levels' runs
 SIGNOFF_FLAGS ?=
+SIGNOFF_BANK_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 8
 signoff-bank: views
-	signoff run signoff/rov_bank.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/rov_bank.toml -j $(SIGNOFF_BANK_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: layouts signoff-bank
-	signoff run signoff/rov_top.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/rov_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
 
 # flat timing of the top with the six routed banks, each mode at SS and FF
 flat-timing:
@@ -129,11 +132,39 @@ ir-hotspots-fails:
 	  --current VDD=tests/cases/ir_hotspots/VDD.current.csv VSS=tests/cases/ir_hotspots/VSS.current.csv \
 	  --power tests/cases/ir_hotspots/instances.tsv --def tests/cases/ir_hotspots/no_macro.def --out build/hotspots_fails/bad_row
 
-own-checks: checks checks-top flat-timing flat-timing-fails ir-reports ir-hotspots check-floorplan
+own-checks: own-checks-layouts own-checks-runs
+
+# the own checks that read only the layouts
+.PHONY: own-checks-layouts own-checks-runs own-checks-beside
+own-checks-layouts: checks checks-top check-floorplan
 	python3 scripts/slvt_share.py build/bank/final.v
 	python3 scripts/slvt_share.py build/top/final.v
 
-signoff: signoff-top own-checks
+# those that read the sign-off runs' parasitics, drop and power
+own-checks-runs: flat-timing flat-timing-fails ir-reports ir-hotspots
+
+# The files of the top's run that the own checks read, and the marker made just before it starts;
+# the run empties its folder, so only files newer than the marker count.
+TOP_RUN_MARKER := build/signoff/rov_top.start
+TOP_RUN_FILES := layout/final.v parasitics/SS.spef parasitics/FF.spef power/instances.tsv \
+  ir/VDD.voltage.csv ir/VSS.voltage.csv ir/VDD.current.csv ir/VSS.current.csv ir/VDD.tcl
+own-checks-beside: own-checks-layouts
+	scripts/await_run.sh $(TOP_RUN_MARKER) build/signoff/rov_top 120 $(TOP_RUN_FILES)
+	$(MAKE) own-checks-runs
+
+# A whole sign-off in three steps: the bank's layout and views; the bank's run beside the top's
+# layout; the top's run beside the own checks, each of which starts once the files that it reads
+# exist. The top's run and the checks beside it share the cores as SIGNOFF_TOP_CORES and
+# CHECK_THREADS give them.
+.PHONY: signoff-top-run
+signoff-top-run:
+	signoff run signoff/rov_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
+
+signoff:
+	$(MAKE) views
+	$(MAKE) -j 2 signoff-bank top-layout
+	@mkdir -p build/signoff && touch $(TOP_RUN_MARKER)
+	$(MAKE) -j 2 signoff-top-run own-checks-beside
 
 # The ECO stage's repair, run on a copy of the routed bank under constraints
 # with 20 ps more uncertainty, must end with nothing failing; its summary
