@@ -19,10 +19,9 @@ check passes: flat timing of the top with the six routed banks in both modes
 at SS and FF, scan shift, the four-state reset, memory BIST on the final
 netlists with all 54 macros, SLVT share, floorplan and IR at 1.25 times the
 virus power. `make handoff` then gathered the views and reports of R4 and R5
-with their manifest. Release 1.0.1 is tagged `v1.0.1`, on the commit that
-marks it here. It differs from db7f3ae in the bench's count of BIST's macro
-accesses (`runs/M4.rst`), which the release runs did not include, and in
-documents and run records.
+with their manifest. Release 1.0.1 is marked by commit b313777. It differs
+from db7f3ae in the bench's count of BIST's macro accesses (`runs/M4.rst`),
+which the release runs did not include, and in documents and run records.
 
 A second clean `make signoff SIGNOFF_FLAGS=--release`, at commit d633409,
 whose flat check times the registers behind clock gates in shift mode
@@ -31,7 +30,7 @@ again at `rov_bank` (run R6) and `rov_top` (run R7), with every own check
 passing in the same run (`runs/R6.rst`). `make handoff` then gathered the
 views and reports of R6 and R7, with the corrected flat timing logs.
 
-Release 1.0.1 replaces release 1.0 (tag `v1.0`, runs R2 and R3), whose
+Release 1.0.1 replaces release 1.0 (commit 817a375, runs R2 and R3), whose
 layouts held less hold at FF than before the grid work, 2.4 ps less in the
 bank and 2.5 ps less in flat timing. The ECO stage now restores the clock tree's hold margin
 (`runs/B6.rst`), and every slack is at or above its figure before the grid
@@ -52,7 +51,7 @@ What is not signed off:
   `make flat-timing-fails` shows it failing on three spoiled inputs
   (`runs/F2.rst`).
 - Six mutants survive sign-off's mutation check, four in the bank (5, 22,
-  28, 94) and two at the top (0, 96), with the bench of the tagged commit
+  28, 94) and two at the top (0, 96), with the bench of commit d633409
   (M4). The bench does not catch them, and the run records give each one's
   reason. The release run R5, with the earlier bench, also left 19 and 98, and R6 and R7 leave the same six.
 
