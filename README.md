@@ -55,6 +55,14 @@ What is not signed off:
   (M4). The bench does not catch them, and the run records give each one's
   reason. The release run R5, with the earlier bench, also left 19 and 98, and R6 and R7 leave the same six.
 
+Weak points of the released layouts:
+
+- The top's routing stage repairs hold with the router's default padding,
+  which pads every end near the margin and not only those under it. In the
+  release run it inserted 1,655 hold buffers and resized 530 cells for 133
+  ends, at global-routing parasitics. The ECO stage already repairs only the
+  ends under its margin. The released layouts stay as they are.
+
 ## Targets and results
 
 Figures come from the layouts that commit db7f3ae builds, and name the run
