@@ -1,7 +1,8 @@
 # usage: sta -exit scripts/flat_timing.tcl, with FLAT_TOP and FLAT_BANK set to the
 # sign-off out folders of rov_top and rov_bank, FLAT_MODE (func or shift) and
 # FLAT_CORNER (SS or FF), and FLAT_SDC in place of the mode's SDC where given; exits 1
-# on a negative slack, an untimed endpoint or a missing input
+# on a negative slack, an untimed endpoint or a missing input. FLAT_SETUP_FLOOR_PS (at SS)
+# and FLAT_HOLD_FLOOR_PS (at FF) raise the least slack that passes from zero.
 foreach name {FLAT_TOP FLAT_BANK FLAT_MODE FLAT_CORNER PLATFORM_DIR} {
   if {![info exists ::env($name)]} {
     puts "FAIL: $name is not set"
@@ -102,9 +103,15 @@ foreach pin [lrange $unconstrained 0 19] {
   puts "  $pin"
 }
 
+set setup_floor [expr {[info exists ::env(FLAT_SETUP_FLOOR_PS)] ? $::env(FLAT_SETUP_FLOOR_PS) : 0}]
+set hold_floor [expr {[info exists ::env(FLAT_HOLD_FLOOR_PS)] && $corner eq "FF" ? $::env(FLAT_HOLD_FLOOR_PS) : 0}]
+if {$setup_floor != 0 || $hold_floor != 0} {
+  puts [format "floors: setup %.1f ps at SS, hold %.1f ps" $setup_floor $hold_floor]
+}
+
 set failed 0
-if {$corner eq "SS" && $setup < 0} { set failed 1 }
-if {$hold < 0} { set failed 1 }
+if {$corner eq "SS" && $setup < $setup_floor} { set failed 1 }
+if {$hold < $hold_floor} { set failed 1 }
 if {[llength $unconstrained] > 0} { set failed 1 }
 if {$failed} {
   puts "FAIL: flat $mode $corner"

@@ -1,0 +1,94 @@
+# Release 1.1 is a functional ECO on release 1.0.1's routed top. The released RTL,
+# bench and scripts stay as they are; the change is the patch below, applied to a
+# copy of the repository, and the ECO script works on the top's released database.
+ECO_RESULTS ?= build/eco
+ECO_PATCH := eco/rov_1_1.patch
+ECO_SOURCE := $(ECO_RESULTS)/source
+ECO_STAMPS := $(ECO_RESULTS)/stamps
+
+.PHONY: eco-source eco-synth
+
+# the copy: every tracked file as committed, then the patch
+$(ECO_STAMPS)/source.sum: $(ECO_PATCH) FORCE
+	@mkdir -p $(@D)
+	@{ git ls-tree -r HEAD; sha256sum $(ECO_PATCH); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_SOURCE)/.patched: $(ECO_STAMPS)/source.sum
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	git archive HEAD | tar -x -C $(ECO_SOURCE)
+	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCH)
+	touch $@
+eco-source: $(ECO_SOURCE)/.patched
+
+# the patched top, synthesized as the release's top was, against the released bank's view
+$(ECO_RESULTS)/files.f: $(ECO_SOURCE)/.patched
+	python3 -c 'import json,sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/bank/")))' \
+	  $(ECO_SOURCE)/designs/rov_top.json $(ECO_SOURCE) > $@
+$(ECO_STAMPS)/synth.sum: $(ECO_RESULTS)/files.f tools/synth_top.tcl tools/tools.mk constraints/rov_top/func.sdc $(TOP_STAMPS)/bank.sum FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) $$(cat $(ECO_RESULTS)/files.f); echo rov_top; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_RESULTS)/synth.v: $(ECO_STAMPS)/synth.sum
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIBS=$(BANK_LIB_SS) \
+	  $(SYNTH) tools/synth_top.tcl rov_top $(ECO_RESULTS)/files.f constraints/rov_top/func.sdc $@ $(THREADS) \
+	  > $(ECO_RESULTS)/synth.log 2>&1 || (tail -20 $(ECO_RESULTS)/synth.log; false)
+eco-synth: $(ECO_RESULTS)/synth.v
+
+# the ECO's design description, for its sign-off
+$(ECO_RESULTS)/rov_top.json: $(ECO_SOURCE)/.patched eco/design_json.py
+	python3 eco/design_json.py $(ECO_SOURCE)/designs/rov_top.json $(ECO_SOURCE) $@
+
+# sign-off of the ECO's top, and the own checks on its database
+ECO_RUN := build/signoff/rov_top_eco
+ECO_CHECKS := build/checks/eco
+eco_bench_files = $$(python3 -c 'import json,sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["bench"]["files"] if not f.startswith("tb/models/")))' \
+  $(ECO_SOURCE)/designs/rov_top.json $(ECO_SOURCE))
+eco_rtl_files = $$(cat $(ECO_RESULTS)/files.f)
+
+.PHONY: eco-checks eco-checks-layouts eco-checks-runs eco-flat-timing eco-check-reset eco-check-reset-fails \
+  eco-check-scan eco-check-bist
+
+eco-checks: eco-checks-layouts eco-checks-runs
+eco-checks-layouts: eco-check-scan eco-check-reset eco-check-reset-fails eco-check-bist check-floorplan
+	python3 scripts/slvt_share.py $(ECO_RESULTS)/final.v
+eco-checks-runs: eco-flat-timing
+
+eco-check-scan:
+	$(MAKE) check-scan-top CHECK_TOP=$(ECO_RESULTS) CHECKS=$(ECO_CHECKS)
+
+# memory BIST of the bench of release 1.1 on the ECO's final netlist with the banks' netlists
+eco-check-bist:
+	$(MAKE) check-bist-top CHECK_TOP=$(ECO_RESULTS) CHECKS=$(ECO_CHECKS) BENCH_FILES="$(eco_bench_files)"
+
+# the four-state reset of the patched RTL, which also reads ERROR once the core is ready
+eco-check-reset: $(ECO_SOURCE)/.patched
+	scripts/run_check.sh $(ECO_CHECKS)/reset/run.log $(SIM_SECONDS) '^RESET PASS' \
+	  $(call simulate,reset_x_tb,$(eco_rtl_files) $(addprefix $(ECO_SOURCE)/,$(filter rtl/bank/%,$(call design_files,rov_top,["files"]))) \
+	  $(RESET_MODELS) $(ECO_SOURCE)/tests/reset/reset_x_tb.sv)
+
+# ERROR[18] without its reset must read unknown
+eco-check-reset-fails: $(ECO_SOURCE)/.patched
+	@mkdir -p $(ECO_CHECKS)/reset_bad
+	sed -f tests/cases/reset_unreset_no_bank.sed $(ECO_SOURCE)/rtl/top/rov_regs.sv > $(ECO_CHECKS)/reset_bad/rov_regs.sv
+	! cmp -s $(ECO_SOURCE)/rtl/top/rov_regs.sv $(ECO_CHECKS)/reset_bad/rov_regs.sv
+	! scripts/run_check.sh $(ECO_CHECKS)/reset_bad/run.log $(SIM_SECONDS) '^RESET PASS' \
+	  $(call simulate,reset_x_tb,$$(sed 's|.*/rtl/top/rov_regs.sv$$|$(ECO_CHECKS)/reset_bad/rov_regs.sv|' $(ECO_RESULTS)/files.f) \
+	  $(addprefix $(ECO_SOURCE)/,$(filter rtl/bank/%,$(call design_files,rov_top,["files"]))) \
+	  $(RESET_MODELS) $(ECO_SOURCE)/tests/reset/reset_x_tb.sv)
+	grep -q '^ERROR after reset: ack 1, read [0-9a-fA-F]*[xX]' $(ECO_CHECKS)/reset_bad/run.log
+
+# Flat timing of the ECO's top with the six routed banks. Each mode keeps release 1.0.1's
+# figures less 5 ps (run R6): func +33.8 ps of setup at SS and +9.5 ps of hold at FF, shift
+# +528.4 and +9.5 ps.
+ECO_FLAT_FLOORS_func := FLAT_SETUP_FLOOR_PS=28.8 FLAT_HOLD_FLOOR_PS=4.5
+ECO_FLAT_FLOORS_shift := FLAT_SETUP_FLOOR_PS=523.4 FLAT_HOLD_FLOOR_PS=4.5
+eco-flat-timing:
+	for mode in func shift; do for corner in SS FF; do \
+	  if [ $$mode = func ]; then floors="$(ECO_FLAT_FLOORS_func)"; else floors="$(ECO_FLAT_FLOORS_shift)"; fi; \
+	  env $$floors FLAT_TOP=$(ECO_RUN) FLAT_BANK=build/signoff/rov_bank FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit scripts/flat_timing.tcl > $(ECO_RUN)_flat_$${mode}_$${corner}.log 2>&1; \
+	  grep -E '^(PASS|FAIL|flat|unconstrained|floors)' $(ECO_RUN)_flat_$${mode}_$${corner}.log; \
+	done; done
+	for mode in func shift; do for corner in SS FF; do \
+	  grep -q '^PASS' $(ECO_RUN)_flat_$${mode}_$${corner}.log || { echo "flat $$mode $$corner did not pass"; exit 1; }; \
+	done; done

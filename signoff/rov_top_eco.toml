@@ -1,0 +1,42 @@
+include = ["signoff/rov_top.common.toml"]
+design = "build/eco/rov_top.json"
+name = "rov_top_eco"
+
+# release 1.1: ERROR[18:17] by a functional ECO on release 1.0.1's routed top;
+# the audit is the release's, so is its patience
+patience = 16
+
+[vars]
+bank = "build/bank"
+
+[files]
+synth = "build/eco/synth.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+[frozen]
+start = "build/top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9"]
+reason = "release 1.1 changes the register block alone; the banks, the grid, the clock tree and every placed cell of release 1.0.1 stay"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "nets_rerouted"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "addresses are of 32-bit registers, and write data bits that no register holds are ignored"
+
+[[fault]]
+name = "error_unpatched"
+patch = "tests/faults/eco_error_unpatched.patch"
+fails = "bench"

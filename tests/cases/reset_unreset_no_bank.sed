@@ -1,0 +1,1 @@
+/error_no_bank_entry   <= 1'b0;/d
