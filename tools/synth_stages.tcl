@@ -4,4 +4,4 @@ rename synthesize synthesize_plain
 proc synthesize {args} {
   synthesize_plain {*}$args -stages $::env(EQUIV_STAGES)
 }
-source tools/synth.tcl
+source $::env(EQUIV_SCRIPT)
