@@ -270,12 +270,14 @@ Results go to ``build/checks``.
        the top's RTL, or on the top's final netlist with the banks' netlists,
        with the kit's cell models and the macro models.
      - bit 13 of the write data of bank macro ``u_serve_counter1`` tied low
-   * - ``check-equiv-bank``
+   * - ``check-equiv-bank``, ``check-equiv-top``
      - The bank's netlist after global placement and scan stitching, written
-       from ``5_placed.odb``, is proved equal to the RTL with ``scan_en`` held
-       low and ``scan_out`` left out. Synthesis is run again to write its
-       inner stages as hints for the proof, and its netlist must match the
-       flow's byte for byte. An undecided proof fails.
+       from ``5_placed.odb``, and the top's final netlist are each proved
+       equal to their RTL with ``scan_en`` held low and ``scan_out`` left out.
+       The top's proof takes both clocks and both resets, and compares the six
+       banks at their pins. Synthesis is run again to write its inner stages
+       as hints for the proof, and its netlist must match the flow's byte for
+       byte. An undecided proof fails.
      - one AND gate turned into an OR gate
 
 Flat timing

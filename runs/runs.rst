@@ -368,3 +368,13 @@ overflow, DRC the router's violations after detailed routing.
      - 0
      - 98,504 um2 die
      - ``R6.rst``
+   * - E2
+     - rov_top
+     - equivalence of the final netlist with its RTL, banks at their pins: proved
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``E2.rst``

@@ -20,11 +20,11 @@ BENCH_FILES = $(filter-out $(MACRO_MODELS),$(call design_files,rov_top,["bench"]
 
 .PHONY: checks checks-top checks-fails check-scan-bank check-scan-bank-fails check-scan-top check-scan-top-placed \
   check-reset check-reset-fails check-bist check-bist-fails check-bist-top check-bist-top-placed \
-  check-equiv-bank check-equiv-bank-fails
+  check-equiv-bank check-equiv-bank-fails check-equiv-top check-equiv-top-fails
 
 checks: check-scan-bank check-reset check-bist check-equiv-bank
-checks-top: check-scan-top check-bist-top
-checks-fails: check-scan-bank-fails check-reset-fails check-bist-fails check-equiv-bank-fails
+checks-top: check-scan-top check-bist-top check-equiv-top
+checks-fails: check-scan-bank-fails check-reset-fails check-bist-fails check-equiv-bank-fails check-equiv-top-fails
 
 # The kit models only the RVT cells: the LVT and SLVT cells get wrappers.
 $(CHECKS)/cells/flavours.v: scripts/cell_flavours.py $(KIT_MODELS)
@@ -122,6 +122,7 @@ check-bist-top-placed: $(TOP_PLACED) $(CHECK_BANK)/final.v $(CHECKS)/cells/flavo
 # the bank's netlist after global placement and scan stitching against its RTL
 EQUIV_BANK := $(CHECKS)/equiv/bank
 EQUIV_BANK_SDC := constraints/rov_bank/func.sdc
+EQUIV_BANK_SYNTH := tools/synth.tcl
 EQUIV_BANK_INPUTS := $(CHECK_BANK)/5_placed.odb $(CHECK_BANK)/synth.v $(CHECK_BANK)/files.f $(EQUIV_BANK_SDC) $(CHECK_MACRO_LIBS)
 
 check-equiv-bank: $(EQUIV_BANK_INPUTS)
@@ -129,7 +130,7 @@ check-equiv-bank: $(EQUIV_BANK_INPUTS)
 	NETLIST_DB=$< NETLIST_OUT=$(EQUIV_BANK)/placed.v $(ROUTER) $(ROUTER_CHECK_FLAGS) scripts/write_netlist.tcl \
 	  > $(EQUIV_BANK)/write.log 2>&1 || (tail -5 $(EQUIV_BANK)/write.log; false)
 	python3 scripts/drop_outputs.py $(EQUIV_BANK)/placed.v $(EQUIV_BANK)/in/candidate.v scan_out
-	$(call equivalence,$(EQUIV_BANK),rov_bank,$(CHECK_BANK)/files.f,$(EQUIV_BANK_SDC),$(CHECK_BANK)/synth.v,clk_core,rst_core_n)
+	$(call equivalence,$(EQUIV_BANK),rov_bank,$(CHECK_BANK)/files.f,$(EQUIV_BANK_SDC),$(CHECK_BANK)/synth.v,clk_core,rst_core_n,$(EQUIV_BANK_SYNTH),$(CHECK_MACRO_LIBS))
 
 # one gate of another function must be found
 check-equiv-bank-fails: $(EQUIV_BANK_INPUTS)
@@ -139,4 +140,35 @@ check-equiv-bank-fails: $(EQUIV_BANK_INPUTS)
 	python3 tests/cases/spoil_netlist.py recell $(EQUIV_BANK)_bad/placed.v $(EQUIV_BANK)_bad/spoiled.v \
 	  --cell AND2x2_ASAP7_75t_R --new-cell OR2x2_ASAP7_75t_R --index 40
 	python3 scripts/drop_outputs.py $(EQUIV_BANK)_bad/spoiled.v $(EQUIV_BANK)_bad/in/candidate.v scan_out
-	$(call equivalence,$(EQUIV_BANK)_bad,rov_bank,$(CHECK_BANK)/files.f,$(EQUIV_BANK_SDC),$(CHECK_BANK)/synth.v,clk_core,rst_core_n,!)
+	$(call equivalence,$(EQUIV_BANK)_bad,rov_bank,$(CHECK_BANK)/files.f,$(EQUIV_BANK_SDC),$(CHECK_BANK)/synth.v,clk_core,rst_core_n,$(EQUIV_BANK_SYNTH),$(CHECK_MACRO_LIBS),!)
+
+# The top's final netlist against its RTL, the six banks compared at their pins. The top holds no
+# SRAM of its own, and its synthesis reads only the bank's view. The results are read as they stand
+# and are no prerequisites, since make would otherwise synthesize the top again into them.
+EQUIV_TOP := $(CHECKS)/equiv/top
+CHECK_TOP_FILES ?= $(CHECK_TOP)/files.f
+EQUIV_TOP_SDC := constraints/rov_top/func.sdc
+EQUIV_TOP_SYNTH := tools/synth_top.tcl
+EQUIV_TOP_MACRO_LIBS = $(CHECK_BANK)/rov_bank_SS.lib
+EQUIV_TOP_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_TOP)/synth.v $(CHECK_TOP_FILES) $(EQUIV_TOP_MACRO_LIBS)
+EQUIV_TOP_CLOCKS := clk_core clk_reg
+EQUIV_TOP_RESETS := rst_core_n rst_reg_n
+
+check-equiv-top check-equiv-top-fails: EQUIV_SECONDS = $(EQUIV_TOP_SECONDS)
+equivalence_top = $(call equivalence,$(1),rov_top,$(CHECK_TOP_FILES),$(EQUIV_TOP_SDC),$(CHECK_TOP)/synth.v,$(EQUIV_TOP_CLOCKS),$(EQUIV_TOP_RESETS),$(EQUIV_TOP_SYNTH),$(EQUIV_TOP_MACRO_LIBS),$(2))
+equivalence_top_inputs = for file in $(EQUIV_TOP_INPUTS); do test -s $$file || { echo "missing $$file"; exit 1; }; done
+
+check-equiv-top:
+	@$(equivalence_top_inputs)
+	@mkdir -p $(EQUIV_TOP)/in
+	python3 scripts/drop_outputs.py $(CHECK_TOP_NETLIST) $(EQUIV_TOP)/in/candidate.v scan_out
+	$(call equivalence_top,$(EQUIV_TOP))
+
+# one gate of another function must be found
+check-equiv-top-fails:
+	@$(equivalence_top_inputs)
+	@mkdir -p $(EQUIV_TOP)_bad/in
+	python3 tests/cases/spoil_netlist.py recell $(CHECK_TOP_NETLIST) $(EQUIV_TOP)_bad/spoiled.v \
+	  --cell AND2x2_ASAP7_75t_R --new-cell OR2x2_ASAP7_75t_R --index 40
+	python3 scripts/drop_outputs.py $(EQUIV_TOP)_bad/spoiled.v $(EQUIV_TOP)_bad/in/candidate.v scan_out
+	$(call equivalence_top,$(EQUIV_TOP)_bad,!)
