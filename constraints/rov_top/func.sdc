@@ -73,15 +73,28 @@ set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[27]}]
 set_output_delay {*}$reg_outside -max 2000 [get_ports {scan_out[27]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[27]}]
 
+# launching registers of the register port's crossings
+# From the tree on, the crossings are named by these registers: the same paths as by their clocks,
+# but the timer then keeps the exceptions' state off the paths of every other register, whose
+# port traces in the timing audit took about two thirds longer with it (run A3). Synthesis has no register names
+# yet, so before the tree they are named by their clocks.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set reg_launch [get_cells {u_cfg_port.access_request* u_cfg_port.access_write* u_cfg_port.access_address* u_cfg_port.access_wdata*}]
+  set core_launch [get_cells {u_regs.access_acknowledge* u_regs.access_rdata*}]
+} else {
+  set reg_launch [get_clocks clk_reg]
+  set core_launch [get_clocks clk_core]
+}
+
 # register port crossings
 # The request and the acknowledge pass two-flop synchronizers, and the address, write data and
 # read data are held by the handshake until the synchronized qualifier has been taken. Each path
 # is bounded to one core period so that the held word settles before the qualifier can use it,
 # and hold is not checked across the unrelated clocks.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay 1111 -ignore_clock_latency -from $reg_launch -to [get_clocks clk_core]
+set_false_path -hold -from $reg_launch -to [get_clocks clk_core]
+set_max_delay 1111 -ignore_clock_latency -from $core_launch -to [get_clocks clk_reg]
+set_false_path -hold -from $core_launch -to [get_clocks clk_reg]
 
 # resets
 # Each reset is asserted asynchronously and released through the synchronizer of its own domain.
