@@ -92,3 +92,79 @@ eco-flat-timing:
 	for mode in func shift; do for corner in SS FF; do \
 	  grep -q '^PASS' $(ECO_RUN)_flat_$${mode}_$${corner}.log || { echo "flat $$mode $$corner did not pass"; exit 1; }; \
 	done; done
+
+# the layout of release 1.1
+# The functional ECO starts from the released top with its fill, so that every filler that no new
+# cell needs keeps its name and place. Its database takes the name of the routed stage, and the
+# release's own stages follow on it: the timing ECO, which must find nothing to change, fill and
+# the final files, the GDS with the banks and the hand-off views. The released databases are read
+# and never made here: their content enters the stamps, not the prerequisites, so that no ECO
+# target can start the top's or the bank's flow.
+ECO_START := $(TOP_RESULTS)/final.odb
+ECO_RELEASED := $(ECO_START) $(TOP_RESULTS)/scan_chains.txt $(TOP_NETLIST) $(BANK_VIEWS)
+ECO_COMMON := flow/platform.tcl $(TOP_SDC)
+ECO_ENV = $(TOP_ENV) RESULTS=$(ECO_RESULTS)
+ECO_FUNCTION_FILES := flow/function_eco.tcl flow/function_eco_procs.tcl flow/function_eco_cones.py flow/function_eco_critical.tcl
+
+# as top_stamp, with inputs that are hashed but not made
+define eco_stamp
+$(ECO_STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) $(3) && echo '$(4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: eco-route eco-eco eco-final eco-views eco-layout
+
+# the start's near-critical cells in each mode, then one session a step;
+# FUNCTION_ECO_STEPS="routed filled" goes on from a saved step
+FUNCTION_ECO_STEPS ?= netlist placed repaired routed filled
+$(eval $(call eco_stamp,route,$(ECO_RESULTS)/synth.v $(ECO_COMMON) $(ECO_FUNCTION_FILES),$(ECO_RELEASED),$(ECO_HOLD_MARGIN) $(HOLD_REPAIR_OPTIONS)))
+$(ECO_RESULTS)/7_route.odb: $(ECO_STAMPS)/route.sum
+	@mkdir -p $(ECO_RESULTS)/function_eco
+	$(if $(filter netlist,$(FUNCTION_ECO_STEPS)),for mode in func shift; do \
+	  $(ECO_ENV) ECO_START=$(ECO_START) MODE=$$mode $(ROUTER) $(ROUTER_FLAGS) -log $(ECO_RESULTS)/function_eco/critical_$$mode.log \
+	    flow/function_eco_critical.tcl > /dev/null || { tail -20 $(ECO_RESULTS)/function_eco/critical_$$mode.log; exit 1; }; \
+	done)
+	for step in $(FUNCTION_ECO_STEPS); do \
+	  $(ECO_ENV) ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_RESULTS)/synth.v FUNCTION_ECO_STEP=$$step \
+	    $(ROUTER) $(ROUTER_FLAGS) -log $(ECO_RESULTS)/function_eco/$$step.log flow/function_eco.tcl > /dev/null \
+	    || { tail -20 $(ECO_RESULTS)/function_eco/$$step.log; exit 1; }; \
+	done
+	@head -5 $(ECO_RESULTS)/function_eco/changes.txt
+
+$(eval $(call eco_stamp,eco,$(ECO_RESULTS)/7_route.odb $(ECO_COMMON) $(ECO_FILES),$(BANK_VIEWS),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(HOLD_REPAIR_OPTIONS)))
+$(ECO_RESULTS)/8_eco.odb: $(ECO_STAMPS)/eco.sum
+	$(ECO_ENV) ROUTER="$(ROUTER)" ROUTER_FLAGS="$(ROUTER_FLAGS)" flow/eco.sh
+	@grep -q 'no change made' $(ECO_RESULTS)/eco/changes.txt \
+	  || { cat $(ECO_RESULTS)/eco/summary.txt; echo "the timing ECO changed the functional ECO's layout"; rm -f $@; false; }
+
+$(eval $(call eco_stamp,final,$(ECO_RESULTS)/8_eco.odb $(ECO_COMMON) flow/finish.tcl flow/gds_merge.py,$(BANK_VIEWS) $(BANK_GDS),))
+$(ECO_RESULTS)/final.odb: $(ECO_STAMPS)/final.sum
+	$(ECO_ENV) $(ROUTER) $(ROUTER_FLAGS) -log $(ECO_RESULTS)/final.log flow/finish.tcl
+	rm -f $(ECO_RESULTS)/final.gds
+	klayout -zz -r flow/gds_merge.py -rd source_def=$(ECO_RESULTS)/final.def -rd target_gds=$(ECO_RESULTS)/final.gds \
+	  -rd kit=$(PLATFORM_DIR) -rd lefs="$(abspath $(BANK_LEF))" -rd layouts="$(abspath $(BANK_GDS))" > $(ECO_RESULTS)/gds.log 2>&1
+	@test -s $(ECO_RESULTS)/final.gds || (grep -v 'No mapping' $(ECO_RESULTS)/gds.log | tail -20; false)
+
+$(eval $(call eco_stamp,views,$(ECO_RESULTS)/final.odb $(ECO_COMMON) flow/views.tcl,$(BANK_VIEWS),))
+$(ECO_RESULTS)/rov_top.lef: $(ECO_STAMPS)/views.sum
+	$(foreach corner,SS TT FF,$(ECO_ENV) CORNER=$(corner) $(ROUTER) $(ROUTER_FLAGS) -log $(ECO_RESULTS)/views_$(corner).log flow/views.tcl &&) true
+
+eco-route: $(ECO_RESULTS)/7_route.odb
+eco-eco: $(ECO_RESULTS)/8_eco.odb
+eco-final: $(ECO_RESULTS)/final.odb
+eco-views: $(ECO_RESULTS)/rov_top.lef
+eco-layout: eco-views eco-final
+
+# The checker that the bench binds into the register block must catch a clearing write of ERROR
+# that wins over a request naming bank 6 or 7 in its own cycle.
+ECO_CLEAR_WINS := $(ECO_CHECKS)/clear_wins
+.PHONY: eco-bench-checker-fails
+eco-bench-checker-fails: $(ECO_SOURCE)/.patched
+	rm -rf $(ECO_CLEAR_WINS) && mkdir -p $(ECO_CLEAR_WINS)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/scripts $(ECO_CLEAR_WINS)/
+	sed -f tests/cases/no_bank_clear_wins.sed $(ECO_SOURCE)/rtl/top/rov_regs.sv > $(ECO_CLEAR_WINS)/rtl/top/rov_regs.sv
+	! cmp -s $(ECO_SOURCE)/rtl/top/rov_regs.sv $(ECO_CLEAR_WINS)/rtl/top/rov_regs.sv
+	! $(ECO_CLEAR_WINS)/scripts/run_bench.sh $(abspath $(ECO_CLEAR_WINS))/bench > $(ECO_CLEAR_WINS)/bench.log 2>&1
+	grep -q '^MISMATCH .*were set and not cleared by a write' $(ECO_CLEAR_WINS)/bench/test=no_bank.log

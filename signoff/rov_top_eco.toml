@@ -18,7 +18,8 @@ gds = "build/eco/final.gds"
 start = "build/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
-reason = "release 1.1 changes the register block alone; the banks, the grid, the clock tree and every placed cell of release 1.0.1 stay"
+except = ["_066232_", "_066233_", "_066236_", "_066237_", "u_cfg_port.access_wdata[17]$_DFFE_PP_", "u_cfg_port.access_wdata[18]$_DFFE_PP_", "u_cfg_port.wdata_pin[17]$_DFF_P_", "u_cfg_port.wdata_pin[18]$_DFF_P_", "u_regs.error_no_bank_entry$_SDFFE_PP0P_", "u_regs.error_no_bank_release$_SDFFE_PP0P_"]
+reason = "the four gates are the read multiplexer's old cone of access_rdata[18:17], left driving nothing by the change and swept; the six registers are the ECO's new flops, which join the register-clock and core-clock trees at existing leaf nets"
 
 [[goal]]
 figure = "cells_moved"
