@@ -150,3 +150,59 @@ the test plan.
        the worst crossbar wait.
      - ``+test=latency`` (six engines to one bank in one cycle); latency
        assertion on every ticket
+
+Release 1.1
+-----------
+
+Release 1.1 sets ``ERROR[17]`` for a release and ``ERROR[18]`` for an entry
+request whose bank field is 6 or 7. The change is made by a functional ECO
+on release 1.0.1's routed top, and its RTL, bench and specification rows are
+the patch in ``eco/``. The bench runs named below are those of the patched
+bench, where ``+test=no_bank`` runs the parts ``no_bank_ports``,
+``no_bank_writes``, ``no_bank_read``, ``no_bank_sweep``, ``no_bank_resets``
+and ``no_bank_traffic``, and ``+test=latency,interleave`` replaces the two
+runs of those names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - A request naming bank 6 or 7 is taken in the cycle in which a write
+       clears its bit, and the clearing write wins.
+     - medium
+     - The set is written after the clear, so a bit set in the cycle of a
+       write that clears it stays set, as for every ``ERROR`` bit.
+     - the checker bound into ``rov_regs`` in every RTL run;
+       ``no_bank_sweep``; ``make eco-bench-checker-fails`` (clear-wins copy
+       caught)
+   * - N2
+     - A request naming bank 6 or 7 meets a BIST start or a core reset, and
+       sets a bit after the reset or while BIST runs.
+     - low
+     - The bit is set only by a transfer, which needs ``ent_ready`` or
+       ``rel_ready`` high; the readies are low from the first edge of a
+       core reset and throughout BIST, and the core reset clears the bits.
+     - ``no_bank_resets``; ``no_bank_traffic`` (core reset in mid-traffic).
+       No run holds such a request at the port across a BIST start.
+   * - N3
+     - A bank field of 6 or 7 with reserved bits set (entry bit 39, release
+       bits 31:18) is not recognised.
+     - low
+     - Only the bank field is decoded; the reserved bits are not read.
+     - ``no_bank_ports`` (with and without reserved bits)
+   * - N4
+     - Release 1.0.1 reads no write data above bit 16, and its synthesis
+       removed the register port's write-data registers for bits 17 and 18,
+       so a write of 1 to the new bits would not reach the register block.
+     - high
+     - The ECO adds write-data bits 17 and 18 in both stages of the register
+       port, as scan flops in the register clock's chain.
+     - ``no_bank_writes`` on the patched RTL and in sign-off's gate-level
+       runs of the ECO's netlist; equivalence of the ECO's final netlist
+       with the patched RTL; scan shift through the changed chain
