@@ -26,6 +26,8 @@ ci-own-checks: check-eco-fails ir-hotspots-fails virus-report-fails check-handof
 ci-function:
 	signoff run signoff/rov_bank.toml --only lock,design --out build/ci/bank_design
 	signoff run signoff/rov_top.toml --only lock,design,bench --out build/ci/top_function
+	$(MAKE) $(ECO_RESULTS)/rov_top.json
+	signoff run signoff/rov_top_eco.toml --only lock,design,bench --out build/ci/eco_function
 
 # the bank through global placement, with its own checks
 ci-bank: $(RESULTS)/5_placed.odb check-placed check-placed-fails
@@ -77,17 +79,18 @@ flat-timing:
 # that the routed unit misses at SS, and on outputs left without a delay. The two timing cases run
 # side by side.
 FLAT_FAILS := build/flat_fails
+FLAT_TOP_RUN ?= build/signoff/rov_top
 .PHONY: flat-timing-fails
 flat-timing-fails:
 	rm -rf $(FLAT_FAILS) && mkdir -p $(FLAT_FAILS)/empty_bank
 	sed -f tests/cases/flat_unconstrained_func.sed constraints/rov_top/func.sdc > $(FLAT_FAILS)/unconstrained_func.sdc
 	! cmp -s constraints/rov_top/func.sdc $(FLAT_FAILS)/unconstrained_func.sdc
-	! FLAT_TOP=build/signoff/rov_top FLAT_BANK=$(FLAT_FAILS)/empty_bank FLAT_MODE=func FLAT_CORNER=SS \
+	! FLAT_TOP=$(FLAT_TOP_RUN) FLAT_BANK=$(FLAT_FAILS)/empty_bank FLAT_MODE=func FLAT_CORNER=SS \
 	  PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_FAILS)/missing.log 2>&1
 	grep -q '^FAIL: missing $(FLAT_FAILS)/empty_bank/layout/final.v$$' $(FLAT_FAILS)/missing.log
 	for sdc in tests/cases/flat_tight_func.sdc $(FLAT_FAILS)/unconstrained_func.sdc; do \
 	  name=$$(basename $$sdc _func.sdc | sed 's/^flat_//'); \
-	  ( FLAT_TOP=build/signoff/rov_top FLAT_BANK=build/signoff/rov_bank FLAT_MODE=func FLAT_CORNER=SS \
+	  ( FLAT_TOP=$(FLAT_TOP_RUN) FLAT_BANK=build/signoff/rov_bank FLAT_MODE=func FLAT_CORNER=SS \
 	    FLAT_SDC=$$sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_FAILS)/$$name.log 2>&1; echo $$? > $(FLAT_FAILS)/$$name.status ) & \
 	done; wait
@@ -155,16 +158,23 @@ own-checks-beside: own-checks-layouts
 # A whole sign-off in three steps: the bank's layout and views; the bank's run beside the top's
 # layout; the top's run beside the own checks, each of which starts once the files that it reads
 # exist. The top's run and the checks beside it share the cores as SIGNOFF_TOP_CORES and
-# CHECK_THREADS give them.
-.PHONY: signoff-top-run
+# CHECK_THREADS give them. signoff-release signs off release 1.0.1's top, and signoff release
+# 1.1, whose top is the ECO's (eco/eco.mk).
+.PHONY: signoff-top-run signoff-release
 signoff-top-run:
 	signoff run signoff/rov_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
 
-signoff:
+signoff-release:
 	$(MAKE) views
 	$(MAKE) -j 2 signoff-bank top-layout
 	@mkdir -p build/signoff && touch $(TOP_RUN_MARKER)
 	$(MAKE) -j 2 signoff-top-run own-checks-beside
+
+signoff:
+	$(MAKE) views
+	$(MAKE) -j 2 signoff-bank eco-layouts
+	@mkdir -p build/signoff && touch $(ECO_RUN_MARKER)
+	$(MAKE) -j 2 signoff-eco-run eco-checks-beside
 
 # The ECO stage's repair, run on a copy of the routed bank under constraints
 # with 20 ps more uncertainty, must end with nothing failing; its summary

@@ -48,10 +48,35 @@ eco_rtl_files = $$(cat $(ECO_RESULTS)/files.f)
 .PHONY: eco-checks eco-checks-layouts eco-checks-runs eco-flat-timing eco-check-reset eco-check-reset-fails \
   eco-check-scan eco-check-bist
 
+# Release 1.1's own checks: the bank's as in release 1.0.1, and the top's on the ECO's database
+# and its sign-off run.
 eco-checks: eco-checks-layouts eco-checks-runs
-eco-checks-layouts: eco-check-scan eco-check-reset eco-check-reset-fails eco-check-bist check-floorplan
+eco-checks-layouts: checks check-floorplan eco-check-scan eco-check-reset eco-check-reset-fails eco-check-bist \
+  eco-check-equiv eco-bench-checker-fails
+	python3 scripts/slvt_share.py build/bank/final.v
 	python3 scripts/slvt_share.py $(ECO_RESULTS)/final.v
 eco-checks-runs: eco-flat-timing
+	$(MAKE) flat-timing-fails FLAT_TOP_RUN=$(ECO_RUN)
+	$(MAKE) ir-reports ir-hotspots IR_RUN_TOP=$(ECO_RUN)
+
+# the ECO's final netlist proved equal to the patched RTL
+.PHONY: eco-check-equiv
+eco-check-equiv: $(ECO_SOURCE)/.patched
+	$(MAKE) check-equiv-top CHECK_TOP=$(ECO_RESULTS) CHECK_TOP_FILES=$(ECO_RESULTS)/files.f CHECKS=$(ECO_CHECKS)
+
+# the released layouts, then the ECO's; the ECO's rules read the released files but never make them
+.PHONY: eco-layouts signoff-eco-run eco-checks-beside
+eco-layouts:
+	$(MAKE) top-layout
+	$(MAKE) eco-synth eco-layout $(ECO_RESULTS)/rov_top.json
+
+signoff-eco-run:
+	signoff run signoff/rov_top_eco.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
+
+ECO_RUN_MARKER := build/signoff/rov_top_eco.start
+eco-checks-beside: eco-checks-layouts
+	scripts/await_run.sh $(ECO_RUN_MARKER) $(ECO_RUN) 120 $(TOP_RUN_FILES)
+	$(MAKE) eco-checks-runs
 
 eco-check-scan:
 	$(MAKE) check-scan-top CHECK_TOP=$(ECO_RESULTS) CHECKS=$(ECO_CHECKS)
