@@ -139,7 +139,7 @@ $(ECO_STAMPS)/$(1).sum: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: eco-route eco-eco eco-final eco-views eco-layout
+.PHONY: eco-route eco-eco eco-final eco-views eco-layout eco-picture
 
 # the start's near-critical cells in each mode, then one session a step;
 # FUNCTION_ECO_STEPS="routed filled" goes on from a saved step
@@ -193,3 +193,11 @@ eco-bench-checker-fails: $(ECO_SOURCE)/.patched
 	! cmp -s $(ECO_SOURCE)/rtl/top/rov_regs.sv $(ECO_CLEAR_WINS)/rtl/top/rov_regs.sv
 	! $(ECO_CLEAR_WINS)/scripts/run_bench.sh $(abspath $(ECO_CLEAR_WINS))/bench > $(ECO_CLEAR_WINS)/bench.log 2>&1
 	grep -q '^MISMATCH .*were set and not cleared by a write' $(ECO_CLEAR_WINS)/bench/test=no_bank.log
+
+# the ECO's cells and rerouted nets over the released layout, from OpenROAD's own viewer
+doc/pictures/rov_top_eco.png: $(ECO_RESULTS)/final.odb flow/eco_picture.tcl
+	@mkdir -p $(ECO_RESULTS)/picture
+	$(ECO_ENV) PICTURE_PNG=$(abspath $(ECO_RESULTS))/picture/full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash flow/eco_picture.tcl > $(ECO_RESULTS)/picture/picture.log 2>&1
+	convert $(ECO_RESULTS)/picture/full.png -resize 1200x -colors 32 -strip $@
+eco-picture: doc/pictures/rov_top_eco.png
