@@ -523,22 +523,36 @@ def load_limits(level, path):
     return share * VIRUS_SCALE, CORNER_VOLTS[corner], limits.get("power", {}).get("macro_mw", {})
 
 
-def macro_lefs(level):
-    # the level's sign-off configuration names the LEF of every macro it places
-    path = f"signoff/{level}.toml"
+def read_config(path):
+    # a sign-off configuration with the files that it includes, whose tables add up
     try:
         with open(path, "rb") as handle:
             config = tomllib.load(handle)
     except (OSError, tomllib.TOMLDecodeError) as error:
         fail(f"{path}: {error}; give --lef")
+    merged = {"vars": dict(config.get("vars", {})), "macro": list(config.get("macro", []))}
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        other = read_config(name)
+        merged["vars"].update(other["vars"])
+        merged["macro"].extend(other["macro"])
+    return merged
+
+
+def macro_lefs(level):
+    # the level's sign-off configuration names the LEF of every macro it places
+    path = f"signoff/{level}.toml"
+    config = read_config(path)
     names = dict(os.environ)
-    names.update(config.get("vars", {}))
+    names.update(config["vars"])
     paths = []
-    for macro in config.get("macro", []):
+    for macro in config["macro"]:
         lef = re.sub(r"\$\{?(\w+)\}?", lambda match: names.get(match.group(1), match.group(0)), macro.get("lef", ""))
         if "$" in lef:
             fail(f"{path}: cannot resolve {macro.get('lef')}; give --lef")
         paths.append(lef)
+    if not paths:
+        fail(f"{path} and its includes name no macro; give --lef")
     return paths
 
 
