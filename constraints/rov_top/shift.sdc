@@ -59,8 +59,9 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {cfg_ack cfg_rdata}]
 # launching registers of the register port's crossings
 # From the tree on, the crossings are named by these registers: the same paths as by their clocks,
 # but the timer then keeps the exceptions' state off the paths of every other register. With the
-# state on them, a port trace of the timing audit took 7% longer in func and 15% in shift (run
-# A3). Synthesis has no register names yet, so before the tree they are named by their clocks.
+# state on them, a port trace of the timing audit took 6% to 21% longer in func and 15% to 30% in
+# shift (run A3). Synthesis has no register names yet, so before the tree they are named by their
+# clocks.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set reg_launch [get_cells {u_cfg_port.access_request* u_cfg_port.access_write* u_cfg_port.access_address* u_cfg_port.access_wdata*}]
   set core_launch [get_cells {u_regs.access_acknowledge* u_regs.access_rdata*}]
