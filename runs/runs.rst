@@ -378,3 +378,63 @@ overflow, DRC the router's violations after detailed routing.
      -
      -
      - ``E2.rst``
+   * - A3
+     - rov_top
+     - timing audit's port trace, measured and changed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``A3.rst``
+   * - C1
+     - both
+     - clean ``make signoff``: bank PASS, top stopped in its audit
+     - +27.3 ps (bank)
+     - 0
+     - +9.5 ps (bank)
+     - 0
+     - 0
+     -
+     - ``R8.rst``
+   * - R8
+     - rov_bank
+     - sign-off, release, in a clean ``make signoff`` of 2 hours 46 minutes: PASS
+     - +27.3 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0
+     - 11,317 um2 die
+     - ``R8.rst``
+   * - R9
+     - rov_top
+     - sign-off, release, in the same run: PASS
+     - +33.2 ps
+     - 0
+     - +9.8 ps
+     - 0
+     - 0
+     - 98,504 um2 die
+     - ``R8.rst``
+   * - D2
+     - both
+     - sign-off's DRC with four more seeds: no judged marker
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``D2.rst``
+   * - X1
+     - rov_top
+     - release 1.1's functional ECO, own checks and partial sign-off
+     - +22.8 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - 0
+     - 98,504 um2 die
+     - ``X1.rst``

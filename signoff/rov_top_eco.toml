@@ -32,6 +32,40 @@ max = 200
 [[goal]]
 figure = "nets_rerouted"
 
+# Sign-off's slack in each mode at SS and FF stays within 5 ps of release 1.0.1's, whose figures
+# are those of its whole run R9 (equal to R5's), and is never negative.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.028185
+
+[[goal]]
+figure = "setup_slack_func_FF_ns"
+min = 0.260621
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.523361
+
+[[goal]]
+figure = "setup_slack_shift_FF_ns"
+min = 0.828972
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.016442
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.004785
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.016442
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.004785
+
 [[allow]]
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
