@@ -11,24 +11,61 @@ SRAM macros.
 
 ![rov_top, routed, with the six banks and the monitor's keep-out](doc/pictures/rov_top_routed.png)
 
-**Status: release 1.0.1, signed off at both levels.** One
+**Status: release 1.0.1 is signed off at both levels. Release 1.1 is built
+and passes its own checks and the parts of its sign-off run so far, but its
+whole sign-off run has not been made, so it is not signed off.**
+
+Release 1.0.1 is marked by commit b313777. One
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-db7f3ae gives SIGNOFF PASS with the release bars at `rov_bank` (run R4) and
-`rov_top` (run R5), with `signoff/pending` empty. In the same run every own
-check passes: flat timing of the top with the six routed banks in both modes
-at SS and FF, scan shift, the four-state reset, memory BIST on the final
-netlists with all 54 macros, SLVT share, floorplan and IR at 1.25 times the
-virus power. `make handoff` then gathered the views and reports of R4 and R5
-with their manifest. Release 1.0.1 is marked by commit b313777. It differs
+db7f3ae gave SIGNOFF PASS with the release bars at `rov_bank` (run R4) and
+`rov_top` (run R5), with `signoff/pending` empty and every own check passing,
+and `make handoff` gathered their views and reports. Release 1.0.1 differs
 from db7f3ae in the bench's count of BIST's macro accesses (`runs/M4.rst`),
 which the release runs did not include, and in documents and run records.
+Two more clean runs built the same layouts byte for byte and gave SIGNOFF
+PASS again at both levels: R6 and R7 at commit d633409, whose flat check
+times the registers behind clock gates (`runs/F1.rst`), and R8 and R9 at
+commit 1d32d42 (`runs/R8.rst`). R8 and R9 are the first runs of the
+three-step `make signoff` and of the top's crossings named by their launching
+registers, and the whole command took 2 hours 46 minutes. Their own checks
+passed but the top's IR hot-spot report, which failed on a fault of its own
+(it no longer found the top's macros after the sign-off configuration was
+split) and passes on the runs' folders since commit 3ffd2af, with the unit's
+figure of R5.
 
-A second clean `make signoff SIGNOFF_FLAGS=--release`, at commit d633409,
-whose flat check times the registers behind clock gates in shift mode
-(`runs/F1.rst`), built the same layouts byte for byte and gives SIGNOFF PASS
-again at `rov_bank` (run R6) and `rov_top` (run R7), with every own check
-passing in the same run (`runs/R6.rst`). `make handoff` then gathered the
-views and reports of R6 and R7, with the corrected flat timing logs.
+Release 1.1 sets `ERROR[17]` and `ERROR[18]` for a release or an entry
+request that names bank 6 or 7 (`doc/integration.rst`, Release 1.1). It is a
+functional ECO on release 1.0.1's routed top (`runs/X1.rst`): the RTL, the
+bench's new runs and the specification's new rows are the patch
+`eco/rov_1_1.patch`, applied to a copy of the repository, and
+`make eco-layout` makes the change on the released database. It adds 97
+cells and moves none, and the six banks, the grid, the clock tree and the
+pins stay as they are. `make signoff` now signs off release 1.1, and
+`make signoff-release` release 1.0.1. What release 1.1 has passed so far:
+
+- sign-off's checks of its configuration `signoff/rov_top_eco.toml` in
+  parts, with `--only`: lock, design, bench (with the new runs), coverage,
+  mutants, gate simulation, size, equivalence with the patched synthesis,
+  rtl, structure, crossings, frozen (no start cell moved, four swept gates
+  and the six new flops excepted), placement, macros, grid, routing, power,
+  IR (the same drop as R9), electrical, corners, parasitics, slack (+31.1 ps
+  of setup at func SS, +9.8 ps of hold at FF), levels, faults, and the goals
+  of 97 cells added, none moved, and each mode's slack within 5 ps of R9's;
+- sign-off's DRC with four seeds (`runs/D2.rst`);
+- the own checks on the ECO's database: scan shift through all 28 chains
+  (chains 24 and 27 now 5,979 and 93 flops), the four-state reset with
+  `ERROR` read after it, BIST on the final netlist with the banks' netlists,
+  the final netlist proved equal to the patched RTL, SLVT share 17.6%, and
+  the bench's checker caught on a clear-wins copy of the register block.
+
+- flat timing with the six routed banks within 5 ps of release 1.0.1's
+  figures (+33.7 ps of setup at func SS, +9.5 ps of hold at FF), and the
+  unit's drop, VDD 1.455% and VSS 1.649%, on the parasitics and drop of
+  those parts.
+
+Not yet run for release 1.1: its whole sign-off run (the timing audit, lvs,
+record, the DRC draw without a seed, and every check in one run) and the own
+checks on that run, and the hand-off. Release 1.1 is therefore not marked.
 
 Release 1.0.1 replaces release 1.0 (commit 817a375, runs R2 and R3), whose
 layouts held less hold at FF than before the grid work, 2.4 ps less in the
@@ -53,7 +90,40 @@ What is not signed off:
 - Six mutants survive sign-off's mutation check, four in the bank (5, 22,
   28, 94) and two at the top (0, 96), with the bench of commit d633409
   (M4). The bench does not catch them, and the run records give each one's
-  reason. The release run R5, with the earlier bench, also left 19 and 98, and R6 and R7 leave the same six.
+  reason. The release run R5, with the earlier bench, also left 19 and 98, and R6 to R9 leave the same six.
+  On release 1.1's patched RTL the top's draw leaves 0 and 96 again, and 15
+  in the new logic, which is equivalent: it inverts the low bit of a bank
+  field that is compared with 6 (`runs/X1.rst`).
+- Sign-off's rtl check compares the top's final netlist with its RTL but
+  leaves 1,141 of its 55,161 compare points (1,110 of 55,179 for release
+  1.1), behind the crossbars and the ingress hash, to 20,000 random cycles.
+  `make check-equiv-top` proves the whole final netlist equal to the RTL in
+  functional mode, with the banks compared at their pins (`runs/E2.rst`),
+  for both releases. What rests on simulation alone is the shift mode (the
+  scan shift check), glitches on clocks and resets and the crossings between
+  the two clocks (sign-off's crossing check and the bench), and the values
+  that the RTL leaves unknown, at a crossbar destination or pointer of 6 or 7.
+- Sign-off's DRC of ASAP7 judges a sample of about 10 um windows, and a run
+  without a seed draws the same ones. Over five draws it has seen 82 of the
+  bank's 126 windows and, on release 1.1's top, 345 of 989 with four seeds
+  (371 with R9's draw on release 1.0.1's top), with no judged marker
+  (`runs/D2.rst`). The rest of each die has not been checked by the deck.
+
+The top's timing audit, which sign-off's clocks, sdc, constrained and
+exceptions checks share, traces each of the top's 828 input bits alone in
+each mode, before and after the exceptions, at about 5 s a trace on this
+machine (`runs/A3.rst`). In R9 it took 2 hours 24 minutes of the top's run of
+2 hours 33 minutes, and the whole `make signoff` 2 hours 46 minutes. The cost
+of a trace follows the paths that the timer holds at every endpoint, one for
+each launching register, since each register's clock pin is its own
+reconvergence point with the extracted clock wires and the 5% net derate
+that the specification fixes. Fillers, the bank's views and the form of the
+port budgets do not change it; naming the crossings by their launching
+registers took away what the exceptions added. The audit runs on one core a
+mode, so it grows with the single core's speed: a slower machine of this
+kind traced about 12 s a bit, which would make the audit about 5.5 hours,
+over the 320 minutes that patience 16 allows. Start a release run early in a
+session, with little else on the machine.
 
 Weak points of the released layouts:
 
@@ -120,8 +190,10 @@ Debian package `rumur`. CI (`.ci/run`) installs nothing else.
 | `make bench` | every testbench run on the RTL |
 | `make model` | both protocol models with every rule, and each dropped rule's counterexample |
 | `make layouts` | both levels from RTL to GDS, with the hand-off views (LEF, Liberty per corner, netlist, SDC) |
-| `make signoff` | both levels to GDS, the ECO stage after routing, the whole sign-off of each, and the own checks |
-| `make signoff SIGNOFF_FLAGS=--release` | the same, with the release bars on both levels' runs: nothing may be open, and the figures must lie within 2% of `runs/signoff.csv` |
+| `make signoff` | release 1.1: both levels to GDS, the ECO stage after routing, the functional ECO on the released top, the whole sign-off of the bank and of the ECO's top, and the own checks on the ECO's database |
+| `make signoff-release` | release 1.0.1: the same with the released top in place of the ECO's |
+| `make signoff SIGNOFF_FLAGS=--release` | either of them with the release bars on both levels' runs: nothing may be open, and the figures must lie within 2% of `runs/signoff.csv` |
+| `make eco-layout` | the ECO's database, GDS and views in `build/eco`, from the released top in `build/top` |
 | `make ir-hotspots` | the static drop's hot spots of each level with their causes, and the unit's figure per rail |
 | `make virus-report` | the workload's activity per bank against the power virus |
 | `make handoff` | the hand-off views and reports of both levels in `build/handoff`, with a manifest |
