@@ -242,8 +242,9 @@ placement check, which that run left out, and is frozen with the outline):
    pass hold_slack_shift_FF_ns 0.009785 (at least 0.004785)
    figures: cells_removed 4, cells_resized 0, nets_rerouted 206
 
-Sign-off's setup at func SS is +31.1 ps against R9's +33.2 ps, and every
-other slack is within 1 ps of R9's or above it.
+Sign-off's setup is +31.1 ps at func SS against R9's +33.2 ps, and +832.0 ps
+at shift FF against +834.0 ps; every other slack at SS and FF equals R9's or
+is above it.
 
 Sign-off's DRC with four seeds saw 345 of the top's 989 windows, with every
 window that holds an ECO cell, and judged no marker (``D2.rst``).
