@@ -56,8 +56,7 @@ pins stay as they are. `make signoff` now signs off release 1.1, and
   (chains 24 and 27 now 5,979 and 93 flops), the four-state reset with
   `ERROR` read after it, BIST on the final netlist with the banks' netlists,
   the final netlist proved equal to the patched RTL, SLVT share 17.6%, and
-  the bench's checker caught on a clear-wins copy of the register block.
-
+  the bench's checker caught on a clear-wins copy of the register block;
 - flat timing with the six routed banks within 5 ps of release 1.0.1's
   figures (+33.7 ps of setup at func SS, +9.5 ps of hold at FF), and the
   unit's drop, VDD 1.455% and VSS 1.649%, on the parasitics and drop of
