@@ -225,8 +225,9 @@ and no test can catch it. The planted fault of the configuration, release
 1.0.1's ``ERROR`` without bits 17 and 18 in the ECO's copy, fails the bench
 (``faults`` passes).
 
-The goals, run with bench, size, frozen and slack (the die's area needs the
-placement check, which that run left out, and is frozen with the outline):
+The goals, run with bench, size, placement, frozen, slack and lvs
+(``--only lvs,placement,size,frozen,bench,slack,goals``), all 12 pass, and
+lvs passes 7 of 7 items:
 
 .. code-block:: text
 
@@ -240,6 +241,7 @@ placement check, which that run left out, and is frozen with the outline):
    pass hold_slack_func_FF_ns 0.009785 (at least 0.004785)
    pass hold_slack_shift_SS_ns 0.02144 (at least 0.016442)
    pass hold_slack_shift_FF_ns 0.009785 (at least 0.004785)
+   pass die_area_um2, pass bench_pixels_per_clock 24
    figures: cells_removed 4, cells_resized 0, nets_rerouted 206
 
 Sign-off's setup is +31.1 ps at func SS against R9's +33.2 ps, and +832.0 ps
@@ -253,7 +255,7 @@ Not run yet
 -----------
 
 The ECO's whole sign-off run has not been made: its timing audit (clocks,
-sdc, constrained, exceptions), lvs, the DRC draw without a seed, record, and
-the goals and levels in one run with every check. ``make signoff`` makes it,
+sdc, constrained, exceptions), the DRC draw without a seed, record, and every
+check in one run. ``make signoff`` makes it,
 with the own checks beside it, from a clean checkout. The hand-off of release
 1.1 has not been gathered.

@@ -47,7 +47,7 @@ pins stay as they are. `make signoff` now signs off release 1.1, and
   parts, with `--only`: lock, design, bench (with the new runs), coverage,
   mutants, gate simulation, size, equivalence with the patched synthesis,
   rtl, structure, crossings, frozen (no start cell moved, four swept gates
-  and the six new flops excepted), placement, macros, grid, routing, power,
+  and the six new flops excepted), placement, macros, grid, routing, lvs, power,
   IR (the same drop as R9), electrical, corners, parasitics, slack (+31.1 ps
   of setup at func SS, +9.8 ps of hold at FF), levels, faults, and the goals
   of 97 cells added, none moved, and each mode's slack within 5 ps of R9's;
@@ -62,7 +62,7 @@ pins stay as they are. `make signoff` now signs off release 1.1, and
   unit's drop, VDD 1.455% and VSS 1.649%, on the parasitics and drop of
   those parts.
 
-Not yet run for release 1.1: its whole sign-off run (the timing audit, lvs,
+Not yet run for release 1.1: its whole sign-off run (the timing audit,
 record, the DRC draw without a seed, and every check in one run) and the own
 checks on that run, and the hand-off. Release 1.1 is therefore not marked.
 
