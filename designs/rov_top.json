@@ -68,11 +68,11 @@
       "+test=stall",
       "+test=park",
       "+test=wait_full",
-      "+test=latency",
-      "+test=interleave",
+      "+test=latency,interleave",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=spread"
+      "+test=spread",
+      "+test=no_bank"
     ],
     "seconds": 40
   },

@@ -357,6 +357,9 @@ Errors
    * - an entry request for such a slot
      - Taken and dropped in its bank, and ``ERROR[8+b]`` is set. It is never
        granted, and the wait-table entry that it reserved is freed.
+   * - a release or entry request whose bank field is 6 or 7
+     - Taken at the port and dropped. ``ERROR[17]`` is set for a release and
+       ``ERROR[18]`` for an entry request, from any engine. No bank sees it.
    * - a release or entry request of engine ``e`` for a slot of another
        engine
      - Not detected. It changes the other engine's counts, as the Bigeye-ROV

@@ -357,7 +357,8 @@ and ignores writes.
      - ``ERROR``
      - R/W1C
      - ``[5:0]`` a release dropped in bank ``b``; ``[13:8]`` an entry dropped
-       in bank ``b``; ``[16]`` BIST start refused
+       in bank ``b``; ``[16]`` BIST start refused; ``[17]`` a release that
+       named bank 6 or 7; ``[18]`` an entry request that named bank 6 or 7
    * - 0x010
      - ``BIST_CTRL``
      - W
@@ -419,8 +420,15 @@ Errors
 A bank drops a release or an entry request that names a slot whose valid bit
 is clear or that has no outstanding quad, and sets its bit in ``ERROR``. A
 dropped entry request frees the wait-table entry that it reserved. A
-count never falls below zero. An entry request or a release whose bank field
-is 6 or 7 is taken at the port and dropped, and sets no error bit. A release or an entry request that names a slot
+count never falls below zero.
+
+An entry request or a release whose bank field is 6 or 7 names no bank. It is
+taken at the port and dropped, and sets ``ERROR[18]`` (an entry request) or
+``ERROR[17]`` (a release), whatever the engine and the reserved bits. A bank
+field of 0 to 5 sets neither bit. A read whose ``cfg_req`` rises at least 2
+core cycles after the transfer returns the bit set.
+
+A release or an entry request that names a slot
 holding another engine's quads is not detected, and corrupts that engine's
 order, so an engine must name only slots that were returned to it in tickets.
 

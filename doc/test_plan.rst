@@ -36,16 +36,22 @@ parts are the following.
      - ``tb/rov_cfg_driver.sv``
      - four-phase handshake on ``clk_reg``, with an abandoned access for the
        register-port reset
+   * - register-block checker
+     - ``tb/rov_error_check.sv``
+     - bound into ``rov_regs`` in the RTL runs, checks that an ``ERROR`` bit
+       set in the cycle of a write that clears it stays set
 
 The model works at transaction level on port transfers. Because each engine
 owns its slots, the tickets of a slot follow the engine's order of quads to
 that bank, so the model predicts every ticket when its quad is accepted. It
 checks the tickets, bank and slot of every ticket, that every wave grant comes
 after eight entries and while each covered pixel's serve count equals its
-ticket, that no release or entry is lost, and that every dropped release or
-entry sets the bank's error bit. A quad is known not to have parked when its
-slot is held by its own tile below 15 quads (or has been free for 8 cycles) and
-its engine has no possibly parked quad in that bank. Each such ticket must
+ticket, that no release or entry is lost, that every dropped release or
+entry sets the bank's error bit, and that every release or entry request
+whose bank field is 6 or 7 sets ``ERROR[17]`` or ``ERROR[18]``. A quad is
+known not to have parked when its slot is held by its own tile below 15 quads
+(or has been free for 8 cycles) and its engine has no possibly parked quad in
+that bank. Each such ticket must
 arrive exactly 48 cycles after its quad, counted from the edge that takes the
 quad to the edge that raises ``tkt_valid``, if ``tkt_ready`` stayed high. Any
 other ticket must not be early.
@@ -58,13 +64,16 @@ register-port reset after power-on, and in the cycle after it. The power-on
 reset is left out, because it has no falling edge and the synchronizer clears
 only at the first clock edge. At the end of every run the traffic must drain, and
 ``STATUS`` must show all banks idle and the core ready, and ``ERROR`` must hold
-exactly the expected bits. A watchdog stops a run that exceeds 200,000 core
-cycles.
+exactly the expected bits under the mask of its defined bits (0x00073F3F). A
+watchdog stops a run that exceeds 200,000 core cycles.
 
 The bench prints ``BENCH PASS`` as its last line when every check held. The
 plusarg ``+inject_error`` corrupts one expected ticket, and the run must then
 print ``BENCH FAIL``. ``scripts/run_bench.sh`` builds the bench with Verilator
-and runs every entry below.
+and runs every entry below. A comma-separated ``+test`` list runs its tests in
+turn in one simulation, each followed by the end-of-run checks. The
+``latency`` and ``interleave`` tests share one run in this way, because the
+sign-off takes at most twelve runs.
 
 Runs
 ----
@@ -150,16 +159,16 @@ Runs
        cycles of its request, no spare request may get in, and every
        ``ent_ready`` must be low once the table is full. The held waves are
        then released, and every wave must be granted.
-   * - ``+test=latency``
-     - Release to wave grant at most 12 cycles for eight uncontended cases over
-       all banks and quadrants. All six engines offer a quad to one bank in the
-       same cycle, 32 times, and every ticket returns at exactly 48. A fully
-       covered tile parks its sixteenth quad while quads to other banks keep
-       exact latency. Two engines run waves over two banks on the same pixels.
-   * - ``+test=interleave``
-     - Two engines alternate new tiles on reused slots of one bank, and one
-       engine sends a new tile's quads back to back. The bank takes one quad
-       per clock and every ticket returns at exactly 48.
+   * - ``+test=latency,interleave``
+     - ``latency``: release to wave grant at most 12 cycles for eight
+       uncontended cases over all banks and quadrants. All six engines offer a
+       quad to one bank in the same cycle, 32 times, and every ticket returns
+       at exactly 48. A fully covered tile parks its sixteenth quad while
+       quads to other banks keep exact latency. Two engines run waves over two
+       banks on the same pixels. ``interleave``: two engines alternate new
+       tiles on reused slots of one bank, and one engine sends a new tile's
+       quads back to back. The bank takes one quad per clock and every ticket
+       returns at exactly 48.
    * - ``+test=random +seed=1``
      - Random waves from all engines with gaps, grant backpressure, release
        delays and slot conflicts in one bank, then a phase with heavy ticket
@@ -180,6 +189,85 @@ Runs
        that the ticket queue of every bank fills. Last, three tiles in turn
        take every slot of every engine in every bank, each after the previous
        tile's last release.
+   * - ``+test=no_bank``
+     - Releases and entry requests whose bank field is 6 or 7, in the parts
+       that the next section lists.
+
+Requests that name no bank
+--------------------------
+
+A release or an entry request whose bank field is 6 or 7 is taken at its
+port and dropped, and sets ``ERROR[17]`` or ``ERROR[18]`` (the Bigeye-ROV
+specification, Errors). The model sets its expected bit at the port transfer,
+so such a request in any run is checked at the end of the run.
+``+test=no_bank`` runs the parts below in turn. A part can also be run alone
+by its name, and passes alone only if it checks a grant, as every run must.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - checks
+   * - ``no_bank_ports``
+     - Every engine sends a release and an entry request naming bank 6 and
+       bank 7, once with the reserved bits clear and once with them set
+       (entry bit 39, release bits 31:18). Each must set exactly its own bit,
+       and a W1C write of that bit must clear it. A release and an entry
+       request of every engine for empty slots in banks 0 to 5 must set
+       exactly ``ERROR[5:0]`` and ``ERROR[13:8]``, and a wave in bank 5 must
+       set nothing.
+   * - ``no_bank_writes``
+     - Both bits and ``ERROR[3]`` are set in one cycle by three engines. A
+       write of 0 leaves all three, and a write of 1 to ``ERROR[17]`` or
+       ``ERROR[18]`` clears only that bit. Both bits are set again by one
+       engine in one cycle, a write of 1 to every other bit leaves them, and a
+       write of 1 to both clears them.
+   * - ``no_bank_read``
+     - For each bit, eight reads whose ``cfg_req`` rises 2 to 3 core cycles
+       after the transfer, the phase stepped through the core period, must
+       return the bit set. The closest must be within 2.03 core cycles of the
+       transfer.
+   * - ``no_bank_sweep``
+     - A release and an entry request at every offset from 6 cycles before to
+       10 cycles after R, the first core edge that samples ``cfg_req`` of a
+       write of 1 to both bits, and at the acknowledge (the first core edge
+       that samples ``cfg_ack``) and 2 cycles after it. Every trial starts at
+       one phase of the two clocks, so the write is performed at one offset
+       from R. A bit of a transfer 4 or more cycles before R must be cleared,
+       a bit of a transfer at or after the acknowledge must stay set, and no
+       bit may be cleared for a transfer later than one whose bit stayed set.
+       With the checker bound, at least one trial of each bit must fall in
+       the cycle of the write.
+   * - ``no_bank_resets``
+     - Both bits survive a register-port reset, read in the first register
+       cycle after it. A read that meets a core reset returns them cleared. A
+       release and an entry request queued during the clearing are taken at
+       the first ready edge and set both bits.
+   * - ``no_bank_traffic``
+     - Every engine mixes requests naming bank 6 or 7 into 2,000 cycles of
+       random traffic. Each copies the slot, position, coverage and tickets of
+       one of the engine's own quads, with reserved bits set at random. The
+       model's checks run throughout, and at least 500 tickets must be
+       checked at exactly 48. Both bits survive a register-port reset in
+       mid-traffic. Release to wave grant stays within 12 cycles in eight
+       uncontended cases while the other engines send such a request on every
+       cycle and the releasing engine sends one just before its release. A
+       core reset in mid-traffic clears both bits.
+
+The register-block checker sees only the ports of ``rov_regs``. It keeps the
+bits that the bank, BIST and no-bank events set, and applies a clearing write
+at the edge before ``access_acknowledge`` is first sampled high, where a bit
+set in the same cycle stays. Every read of ``ERROR`` must return each bit
+kept from its request to its acknowledge. A block raises its acknowledge no
+earlier than it performs the access, so a correct block never fails the
+check. A bit set between an earlier write edge and that one is not required,
+which weakens the check for a block that acknowledges later. The checker is
+compiled only by ``scripts/run_bench.sh``, because the sign-off also runs the
+design file's bench list on netlists. It failed on a copy of ``rov_regs``
+wrapped to drop a no-bank event in the cycle of a write of its bit, two
+cycles after the request first reaches the block, where the sweep's trial in
+that cycle read the bit cleared.
 
 Design review cases
 -------------------

@@ -21,20 +21,23 @@ runs=(
   "+test=stall"
   "+test=park"
   "+test=wait_full"
-  "+test=latency"
-  "+test=interleave"
+  "+test=latency,interleave"
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=spread"
+  "+test=no_bank"
 )
 
 cd "$root" || exit 1
 mkdir -p "$build"
+
+# The checker bound into rov_regs is not in the design file's bench list,
+# because the sign-off also runs that list on netlists, which need not keep rov_regs.
 sources=(
   rtl/lib/*.sv rtl/bank/*.sv rtl/top/*.sv
   tb/models/rov_macro_fault.sv tb/models/fakeram7_128x64.sv tb/models/fakeregfile_128x64.sv
   tb/models/ICGx1_ASAP7_75t_R.sv tb/models/INVx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv
-  tb/rov_ref_model.sv tb/rov_engine.sv tb/rov_cfg_driver.sv tb/rov_tb.sv
+  tb/rov_ref_model.sv tb/rov_engine.sv tb/rov_cfg_driver.sv tb/rov_tb.sv tb/rov_error_check.sv
 )
 if ! verilator --binary --timing -Wno-fatal -j 4 --top-module rov_tb --Mdir "$build/obj" \
     -o rov_tb "${sources[@]}" > "$build/build.log" 2>&1; then

@@ -88,6 +88,7 @@ package rov_engine_pkg;
     int quad_stalls;
     int entries_accepted;
     int releases_accepted;
+    longint last_entry_cycle;
     int pixels_accepted;
     int entry_wait;
     int entry_wait_max;
@@ -285,6 +286,7 @@ package rov_engine_pkg;
       if (ent_valid) begin
         if (ent_ready) begin
           entries_accepted++;
+          last_entry_cycle = cycle;
           if (ent_item.wave != null) begin
             ent_item.wave.entries_sent++;
             ent_item.wave.last_entry = cycle;

@@ -12,6 +12,11 @@ package rov_ref_pkg;
   // unknown order at the bank
   localparam int SKEW = 8;
 
+  // kept by the checker bound into the register block, when it is compiled in
+  bit regs_check_bound = 0;
+  int regs_check_failures = 0;
+  int regs_check_overlaps [32];
+
   function automatic int bank_of(int x, int y);
     return (x + y) % 6;
   endfunction
@@ -135,6 +140,10 @@ package rov_ref_pkg;
 
     bit [5:0] expect_release_error;
     bit [5:0] expect_entry_error;
+    bit expect_no_bank_release;
+    bit expect_no_bank_entry;
+    int no_bank_releases;
+    int no_bank_entries;
 
     int failures;
     int checked_exact;
@@ -182,6 +191,8 @@ package rov_ref_pkg;
         clear_engine(e);
       expect_release_error = '0;
       expect_entry_error = '0;
+      expect_no_bank_release = 0;
+      expect_no_bank_entry = 0;
     endfunction
 
     function void clear_engine(int engine);
@@ -346,6 +357,11 @@ package rov_ref_pkg;
       bank = int'(data[33:31]);
       slot = int'(data[30:24]);
       wave = int'(data[38:34]);
+      if (bank >= BANKS) begin
+        expect_no_bank_entry = 1;
+        no_bank_entries++;
+        return;
+      end
       if (outstanding[bank][slot] == 0) begin
         expect_entry_error[bank] = 1'b1;
         return;
@@ -381,6 +397,11 @@ package rov_ref_pkg;
       slot = int'(data[14:8]);
       pos = int'(data[7:4]);
       cov = int'(data[3:0]);
+      if (bank >= BANKS) begin
+        expect_no_bank_release = 1;
+        no_bank_releases++;
+        return;
+      end
       if (outstanding[bank][slot] == 0) begin
         expect_release_error[bank] = 1'b1;
         return;

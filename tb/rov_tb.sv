@@ -11,6 +11,9 @@ module rov_tb;
   localparam logic [11:0] ADDR_BIST_CTRL = 12'h010;
   localparam logic [11:0] ADDR_BIST_FAIL_LO = 12'h014;
   localparam logic [11:0] ADDR_BIST_FAIL_HI = 12'h018;
+  localparam logic [31:0] ERROR_BITS = 32'h0007_3f3f;
+  localparam logic [31:0] ERROR_NO_BANK_RELEASE = 32'h0002_0000;
+  localparam logic [31:0] ERROR_NO_BANK_ENTRY = 32'h0004_0000;
   localparam int CLEARING_CYCLES = 128;
 
   real period_ns;
@@ -99,6 +102,10 @@ module rov_tb;
     $display("MISMATCH cycle %0d: %s", cycle, message);
   endfunction
 
+  function automatic int all_failures();
+    return failures + model.failures + rule_failures + u_cfg.failures + regs_check_failures;
+  endfunction
+
   // clocks and watchdog
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -160,6 +167,20 @@ module rov_tb;
   longint gnt_first [ENGINES];
   logic [11:0] gnt_last [ENGINES];
 
+  // edge times, for placing transfers against register-port edges
+  realtime core_edge_ns = 0.0;
+  realtime core_period_ns = 1.0;
+  realtime release_taken_ns [ENGINES];
+  realtime entry_taken_ns [ENGINES];
+  realtime cfg_req_rise_ns = 0.0;
+  longint cfg_req_cycle = -1;
+  longint cfg_ack_cycle = -1;
+  bit cfg_req_seen = 0;
+  bit cfg_ack_seen = 0;
+
+  always @(posedge cfg_req)
+    cfg_req_rise_ns = $realtime;
+
   function automatic bit ready_any();
     return (qin_ready | ent_ready | rel_ready) != 0;
   endfunction
@@ -191,10 +212,18 @@ module rov_tb;
 
   always @(posedge clk_core) begin
     cycle++;
+    core_period_ns = $realtime - core_edge_ns;
+    core_edge_ns = $realtime;
+    if (cfg_req === 1'b1 && !cfg_req_seen)
+      cfg_req_cycle = cycle;
+    cfg_req_seen = cfg_req === 1'b1;
+    if (cfg_ack === 1'b1 && !cfg_ack_seen)
+      cfg_ack_cycle = cycle;
+    cfg_ack_seen = cfg_ack === 1'b1;
 
     // a broken run stops early, so that mutants cost little time
-    if (failures + model.failures + rule_failures + u_cfg.failures >= 10) begin
-      $display("test %s stopped after %0d failures", test_name, failures + model.failures + rule_failures + u_cfg.failures);
+    if (all_failures() >= 10) begin
+      $display("test %s stopped after %0d failures", test_name, all_failures());
       $display("BENCH FAIL");
       $finish;
     end
@@ -282,10 +311,13 @@ module rov_tb;
           if (table_bank >= 0)
             table_entry(e, ent_data[e*40 +: 40]);
           model.accept_entry(e, ent_data[e*40 +: 40], cycle);
+          entry_taken_ns[e] = $realtime;
         end
 
-        if (rel_valid[e] && rel_ready[e])
+        if (rel_valid[e] && rel_ready[e]) begin
           model.accept_release(e, rel_data[e*32 +: 32], cycle);
+          release_taken_ns[e] = $realtime;
+        end
 
         if (gnt_valid[e]) begin
           if (!gnt_shown[e]) begin
@@ -599,18 +631,34 @@ module rov_tb;
   // idle banks, core ready and the expected error bits
   bit expect_bist_refused = 0;
 
+  function automatic logic [31:0] expected_error();
+    return {13'd0, model.expect_no_bank_entry, model.expect_no_bank_release, expect_bist_refused, 2'd0,
+            model.expect_entry_error, 2'd0, model.expect_release_error};
+  endfunction
+
+  function automatic void forget_error(logic [31:0] bits);
+    model.expect_release_error &= ~bits[5:0];
+    model.expect_entry_error &= ~bits[13:8];
+    if (bits[16])
+      expect_bist_refused = 0;
+    if (bits[17])
+      model.expect_no_bank_release = 0;
+    if (bits[18])
+      model.expect_no_bank_entry = 0;
+  endfunction
+
+  task automatic clear_error(logic [31:0] bits);
+    reg_write(ADDR_ERROR, bits);
+    forget_error(bits);
+  endtask
+
   task automatic check_idle_and_errors(string what);
-    logic [31:0] expected;
     wait_idle(20000);
     cycles(20);
     expect_reg(ADDR_STATUS, 32'h0000_013f, 32'h0000_013f, {what, " status"});
-    expected = {15'd0, expect_bist_refused, 2'd0, model.expect_entry_error, 2'd0, model.expect_release_error};
-    expect_reg(ADDR_ERROR, 32'h0001_3f3f, expected, {what, " error bits"});
-    reg_write(ADDR_ERROR, 32'h0001_3f3f);
-    model.expect_entry_error = '0;
-    model.expect_release_error = '0;
-    expect_bist_refused = 0;
-    expect_reg(ADDR_ERROR, 32'h0001_3f3f, 32'h0, {what, " error bits after clearing"});
+    expect_reg(ADDR_ERROR, ERROR_BITS, expected_error(), {what, " error bits"});
+    clear_error(ERROR_BITS);
+    expect_reg(ADDR_ERROR, ERROR_BITS, 32'h0, {what, " error bits after clearing"});
   endtask
 
   task automatic start_up();
@@ -822,12 +870,12 @@ module rov_tb;
         expect_reg(ADDR_ID, 32'hffff_ffff, 32'h524f_5601, "read after reset during acknowledge");
 
         // reset during a write of the error register, then a read of it
-        u_cfg.begin_access(1'b1, ADDR_ERROR, 32'h0001_3f3f);
+        u_cfg.begin_access(1'b1, ADDR_ERROR, ERROR_BITS);
         #0.4;
         rst_reg_n = 1'b0;
         repeat (2) @(posedge clk_reg);
         rst_reg_n = 1'b1;
-        expect_reg(ADDR_ERROR, 32'h0001_3f3f, 32'h0, "error register after abandoned write");
+        expect_reg(ADDR_ERROR, ERROR_BITS, 32'h0, "error register after abandoned write");
         for (int i = 0; i < 20; i++)
           expect_reg(ADDR_ID, 32'hffff_ffff, 32'h524f_5601, "repeated id read");
       end
@@ -2135,6 +2183,616 @@ module rov_tb;
     set_random_behaviour(0, 0, 0, 0);
   endtask
 
+  // requests whose bank field is 6 or 7
+
+  // kind 0 is a release and kind 1 an entry request
+  function automatic void queue_no_bank(int e, int kind, int bank, int slot, int pos, int cov, logic [15:0] tickets,
+                                        int wave, bit reserved, longint earliest);
+    if (kind == 0) begin
+      logic [31:0] data;
+      data = pack_release(cov, pos, slot, bank);
+      if (reserved)
+        data[31:18] = '1;
+      engine[e].raw_release(data, earliest);
+    end else begin
+      logic [39:0] data;
+      data = pack_entry(tickets, cov, pos, slot, bank, wave);
+      data[39] = reserved;
+      engine[e].raw_entry(data, earliest);
+    end
+  endfunction
+
+  function automatic int taken_count(int e, int kind);
+    return kind == 0 ? engine[e].releases_accepted : engine[e].entries_accepted;
+  endfunction
+
+  function automatic longint taken_cycle(int e, int kind);
+    return kind == 0 ? engine[e].last_release_cycle : engine[e].last_entry_cycle;
+  endfunction
+
+  function automatic logic [31:0] no_bank_bit(int kind);
+    return kind == 0 ? ERROR_NO_BANK_RELEASE : ERROR_NO_BANK_ENTRY;
+  endfunction
+
+  function automatic string kind_name(int kind);
+    if (kind == 0)
+      return "release";
+    return "entry request";
+  endfunction
+
+  task automatic wait_taken(int e, int kind, int earlier, int limit);
+    int guard;
+    guard = 0;
+    while (taken_count(e, kind) == earlier) begin
+      @(posedge clk_core);
+      guard++;
+      if (guard > limit) begin
+        fail($sformatf("engine %0d %s not taken within %0d cycles", e, kind_name(kind), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_no_bank(int e, int kind, int bank, bit reserved);
+    int earlier;
+    earlier = taken_count(e, kind);
+    queue_no_bank(e, kind, bank, $urandom_range(127), $urandom_range(15), $urandom_range(15), 16'($urandom),
+                  $urandom_range(31), reserved, cycle);
+    wait_taken(e, kind, earlier, 100);
+  endtask
+
+  // ERROR must read as stated, and the model must predict the same
+  task automatic expect_error(logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(ADDR_ERROR, data);
+    if ((data & ERROR_BITS) !== value)
+      fail($sformatf("%s: ERROR reads %h, expected %h", what, data & ERROR_BITS, value));
+    if (expected_error() !== value)
+      fail($sformatf("%s: the model predicts ERROR %h, expected %h", what, expected_error(), value));
+  endtask
+
+  // every engine, both banks, both kinds, with and without reserved bits
+  task automatic no_bank_ports();
+    rov_wave wave;
+    int x [8];
+    int y [8];
+    int pos [8];
+    int cov [8];
+
+    for (int e = 0; e < ENGINES; e++)
+      for (int bank = 6; bank < 8; bank++)
+        for (int kind = 0; kind < 2; kind++)
+          for (int reserved = 0; reserved < 2; reserved++) begin
+            string what;
+            what = $sformatf("engine %0d %s naming bank %0d", e, kind_name(kind), bank);
+            if (reserved)
+              what = {what, " with its reserved bits set"};
+            send_no_bank(e, kind, bank, reserved != 0);
+            expect_error(no_bank_bit(kind), what);
+            clear_error(no_bank_bit(kind));
+            expect_error(32'h0, {what, ", after its W1C write"});
+          end
+
+    // banks 0 to 5 set their own bits and neither of the new ones
+    for (int e = 0; e < ENGINES; e++) begin
+      queue_no_bank(e, 0, e, 126, e, 15, 16'h0, 0, e % 2 == 1, cycle);
+      queue_no_bank(e, 1, (e + 3) % 6, 127, e, 15, 16'h0, e, e % 2 == 0, cycle);
+    end
+    wait_idle(500);
+    expect_error(32'h0000_3f3f, "requests naming banks 0 to 5 on empty slots");
+    clear_error(ERROR_BITS);
+
+    for (int i = 0; i < 8; i++) begin
+      tile_for(2, 5, i, 0, x[i], y[i]);
+      pos[i] = 9;
+      cov[i] = 15;
+    end
+    add_wave(2, x, y, pos, cov, cycle, wave);
+    wait_idle(1000);
+    expect_error(32'h0, "a wave in bank 5");
+  endtask
+
+  // W1C writes of the two bits against each other and an older bit
+  task automatic no_bank_writes();
+    longint at;
+    int earlier [3];
+
+    at = cycle + 2;
+    earlier[0] = taken_count(1, 0);
+    earlier[1] = taken_count(2, 1);
+    earlier[2] = taken_count(3, 0);
+    queue_no_bank(1, 0, 6, 5, 0, 15, 16'h0, 0, 0, at);
+    queue_no_bank(2, 1, 7, 47, 3, 1, 16'h1234, 7, 0, at);
+    queue_no_bank(3, 0, 3, 126, 0, 15, 16'h0, 0, 0, at);
+    wait_taken(1, 0, earlier[0], 100);
+    wait_taken(2, 1, earlier[1], 100);
+    wait_taken(3, 0, earlier[2], 100);
+    if (taken_cycle(1, 0) != taken_cycle(2, 1) || taken_cycle(1, 0) != taken_cycle(3, 0))
+      fail("the three requests were not taken in one cycle");
+    expect_error(32'h0006_0008, "both bits and ERROR[3] set in one cycle");
+
+    clear_error(32'h0);
+    expect_error(32'h0006_0008, "after a write of 0");
+    clear_error(ERROR_NO_BANK_RELEASE);
+    expect_error(32'h0004_0008, "after a write of 1 to ERROR[17]");
+    clear_error(ERROR_NO_BANK_ENTRY);
+    expect_error(32'h0000_0008, "after a write of 1 to ERROR[18]");
+
+    // one engine sends both kinds in one cycle
+    at = cycle + 2;
+    earlier[0] = taken_count(4, 0);
+    earlier[1] = taken_count(4, 1);
+    queue_no_bank(4, 0, 7, 90, 12, 8, 16'h0, 0, 1, at);
+    queue_no_bank(4, 1, 6, 90, 12, 8, 16'hffff, 31, 1, at);
+    wait_taken(4, 0, earlier[0], 100);
+    wait_taken(4, 1, earlier[1], 100);
+    if (taken_cycle(4, 0) != taken_cycle(4, 1))
+      fail("engine 4's release and entry request were not taken in one cycle");
+    expect_error(32'h0006_0008, "both bits set again by one engine");
+    clear_error(~(ERROR_NO_BANK_RELEASE | ERROR_NO_BANK_ENTRY));
+    expect_error(32'h0006_0000, "after a write of 1 to every other bit");
+    clear_error(ERROR_NO_BANK_RELEASE | ERROR_NO_BANK_ENTRY);
+    expect_error(32'h0, "after a write of 1 to both bits");
+  endtask
+
+  // fraction of a core period from the last core edge to a time
+  function automatic real core_phase(realtime at);
+    real periods;
+    periods = (at - core_edge_ns) / core_period_ns;
+    return periods - $floor(periods);
+  endfunction
+
+  // waits for a register-port edge after which a time ahead_ns later falls
+  // in [low, high) of a core period
+  task automatic await_reg_phase(real low, real high, realtime ahead_ns);
+    for (int guard = 0; guard < 4000; guard++) begin
+      @(posedge clk_reg);
+      if (core_phase($realtime + ahead_ns) >= low && core_phase($realtime + ahead_ns) < high)
+        return;
+    end
+    fail($sformatf("no register-port edge at core phase %0.4f to %0.4f", low, high));
+  endtask
+
+  // A read whose cfg_req rises at least 2 core cycles after the transfer.
+  // The request rises 10 ns after the edge that the read starts on, and its
+  // phase is stepped through the core period, so that the time from the
+  // transfer to the request covers 2 to 3 core cycles.
+  task automatic no_bank_read();
+    localparam int STEPS = 8;
+    for (int kind = 0; kind < 2; kind++) begin
+      real closest;
+      int checked;
+      closest = 10.0;
+      checked = 0;
+      for (int step = 0; step < STEPS; step++) begin
+        realtime rise;
+        longint transfer;
+        longint base;
+        int earlier;
+        int e;
+        real distance;
+        logic [31:0] data;
+        e = (step + 3 * kind) % ENGINES;
+        await_reg_phase((step + 0.04) / STEPS, (step + 0.24) / STEPS, 10.0);
+        rise = $realtime + 10.0;
+        base = cycle;
+        transfer = base + longint'($floor((rise - 2.0 * core_period_ns - core_edge_ns) / core_period_ns));
+        earlier = taken_count(e, kind);
+        queue_no_bank(e, kind, 6 + step % 2, 21 * e + step, step, 15, 16'h0, step, step % 3 == 0, transfer - 1);
+        reg_read(ADDR_ERROR, data);
+        wait_taken(e, kind, earlier, 100);
+        distance = (cfg_req_rise_ns - (kind == 0 ? release_taken_ns[e] : entry_taken_ns[e])) / core_period_ns;
+        if (cfg_req_rise_ns - rise > 0.001 || rise - cfg_req_rise_ns > 0.001)
+          fail($sformatf("read request rose at %0.3f ns, expected %0.3f ns", cfg_req_rise_ns, rise));
+        if (taken_cycle(e, kind) != transfer)
+          fail($sformatf("%s taken at cycle %0d, placed for %0d", kind_name(kind), taken_cycle(e, kind), transfer));
+        if (distance >= 2.0 - 1.0e-6) begin
+          checked++;
+          if (distance < closest)
+            closest = distance;
+          if ((data & no_bank_bit(kind)) == 0)
+            fail($sformatf("a read whose request rose %0.3f core cycles after the %s returns ERROR %h",
+                           distance, kind_name(kind), data));
+        end
+        clear_error(no_bank_bit(kind));
+      end
+      $display("no_bank: %0d reads of the %s bit from %0.3f core cycles after the transfer", checked, kind_name(kind), closest);
+      if (checked < STEPS || closest > 2.0 + 0.24 / STEPS)
+        fail($sformatf("the read bound for the %s bit was not reached (%0d reads, closest %0.3f cycles)",
+                       kind_name(kind), checked, closest));
+    end
+    expect_error(32'h0, "after the read bound");
+  endtask
+
+  // A release and an entry request at every offset around the core edge
+  // that first samples a clearing write's cfg_req (R), both bits cleared by
+  // that write. Every trial starts at the same phase of the two clocks, so
+  // the write is performed at one fixed offset from R.
+  task automatic no_bank_sweep();
+    localparam int FIRST = -6;
+    localparam logic [31:0] BOTH = ERROR_NO_BANK_RELEASE | ERROR_NO_BANK_ENTRY;
+    real phase;
+    int last;
+    int acknowledge;
+    int overlaps [2];
+    bit kept [2][64];
+    bit tried [64];
+    int offset;
+
+    phase = -1.0;
+    last = 10;
+    acknowledge = 0;
+    overlaps[0] = regs_check_overlaps[17];
+    overlaps[1] = regs_check_overlaps[18];
+    for (int i = 0; i < 64; i++)
+      tried[i] = 0;
+    offset = FIRST;
+    while (offset <= last && offset - FIRST < 64) begin
+      realtime rise;
+      longint request;
+      longint transfer;
+      longint acknowledged;
+      int earlier [2];
+      int sender [2];
+      logic [31:0] data;
+      clear_error(BOTH);
+      expect_error(32'h0, "before a sweep trial");
+
+      // the request rises three register-port edges after this one
+      if (phase < 0.0) begin
+        await_reg_phase(0.3, 0.45, 15.0);
+        phase = core_phase($realtime + 15.0);
+      end else begin
+        await_reg_phase(phase - 0.0004 / core_period_ns, phase + 0.0004 / core_period_ns, 15.0);
+      end
+      rise = $realtime + 15.0;
+      request = cycle + longint'($floor((rise - core_edge_ns) / core_period_ns)) + 1;
+      transfer = request + longint'(offset);
+      for (int kind = 0; kind < 2; kind++) begin
+        sender[kind] = (offset - FIRST + 3 * kind) % ENGINES;
+        earlier[kind] = taken_count(sender[kind], kind);
+        queue_no_bank(sender[kind], kind, 6 + ((offset + kind) & 1), $urandom_range(127), $urandom_range(15), 15,
+                      16'($urandom), 0, offset % 3 == kind, transfer - 1);
+      end
+      @(posedge clk_reg);
+      reg_write(ADDR_ERROR, BOTH);
+      if (cfg_req_cycle != request)
+        fail($sformatf("sweep: write request first sampled at %0d, expected %0d", cfg_req_cycle, request));
+      acknowledged = cfg_ack_cycle;
+      for (int kind = 0; kind < 2; kind++) begin
+        wait_taken(sender[kind], kind, earlier[kind], 100);
+        if (taken_cycle(sender[kind], kind) != transfer)
+          fail($sformatf("sweep: %s taken at %0d, placed for %0d", kind_name(kind), taken_cycle(sender[kind], kind), transfer));
+      end
+      cycles(4);
+      reg_read(ADDR_ERROR, data);
+      forget_error(BOTH);
+      tried[offset - FIRST] = 1;
+      kept[0][offset - FIRST] = data[17];
+      kept[1][offset - FIRST] = data[18];
+      model.expect_no_bank_release = data[17];
+      model.expect_no_bank_entry = data[18];
+
+      // transfers from the acknowledge on must find the write done
+      if (offset == FIRST) begin
+        acknowledge = int'(acknowledged - request);
+      end else if (acknowledged - request != longint'(acknowledge)) begin
+        fail($sformatf("sweep: acknowledge %0d cycles after the request, %0d in the first trial",
+                       acknowledged - request, acknowledge));
+      end
+      if (offset < last || last >= acknowledge + 2) begin
+        offset++;
+      end else begin
+        offset = offset < acknowledge ? acknowledge : acknowledge + 2;
+        last = offset;
+      end
+    end
+
+    for (int kind = 0; kind < 2; kind++) begin
+      int first_kept;
+      int last_cleared;
+      first_kept = last + 1;
+      last_cleared = FIRST - 1;
+      for (int o = FIRST; o <= last; o++) begin
+        if (tried[o - FIRST] && kept[kind][o - FIRST] && o < first_kept)
+          first_kept = o;
+        if (tried[o - FIRST] && !kept[kind][o - FIRST] && o > last_cleared)
+          last_cleared = o;
+      end
+      $display("no_bank: %s bit cleared for a transfer up to %0d cycles from R, kept from %0d, acknowledge at %0d",
+               kind_name(kind), last_cleared, first_kept, acknowledge);
+      if (last_cleared > first_kept)
+        fail($sformatf("the %s bit was lost for a transfer %0d cycles from R, after one at %0d kept it",
+                       kind_name(kind), last_cleared, first_kept));
+      for (int o = FIRST; o <= last; o++) begin
+        if (tried[o - FIRST] && o <= -4 && kept[kind][o - FIRST])
+          fail($sformatf("the %s bit of a transfer %0d cycles from R survived the clearing write", kind_name(kind), o));
+        if (tried[o - FIRST] && o >= acknowledge && !kept[kind][o - FIRST])
+          fail($sformatf("the %s bit of a transfer %0d cycles from R, after the acknowledge, was cleared", kind_name(kind), o));
+      end
+      if (acknowledge - FIRST >= 64 || !tried[acknowledge - FIRST])
+        fail("sweep: no transfer at the acknowledge");
+      if (regs_check_bound && regs_check_overlaps[17 + kind] == overlaps[kind])
+        fail($sformatf("the sweep never set ERROR[%0d] in the cycle of its clearing write", 17 + kind));
+    end
+    clear_error(BOTH);
+    expect_error(32'h0, "after the sweep");
+  endtask
+
+  task automatic set_both_no_bank(int e);
+    int earlier [2];
+    earlier[0] = taken_count(e, 0);
+    earlier[1] = taken_count(e, 1);
+    queue_no_bank(e, 0, 6, 3, 3, 15, 16'h0, 0, 0, cycle);
+    queue_no_bank(e, 1, 7, 3, 3, 15, 16'h0, 3, 0, cycle);
+    wait_taken(e, 0, earlier[0], 100);
+    wait_taken(e, 1, earlier[1], 100);
+  endtask
+
+  // the register-port reset keeps the bits and the core reset clears them
+  task automatic no_bank_resets();
+    logic [31:0] data;
+
+    set_both_no_bank(5);
+    expect_error(32'h0006_0000, "both bits before a register-port reset");
+    @(posedge clk_reg);
+    #1.3;
+    rst_reg_n = 1'b0;
+    repeat (3) @(posedge clk_reg);
+    #1.1;
+    rst_reg_n = 1'b1;
+    expect_error(32'h0006_0000, "first read after a register-port reset");
+
+    // a read that meets the core reset returns the cleared register
+    #(period_ns * 0.3);
+    apply_core_reset_start();
+    cycles(3);
+    #(period_ns * 0.45);
+    apply_core_reset_end();
+    fork
+      reg_read(ADDR_ERROR, data);
+      wait_core_ready(1000);
+    join
+    if ((data & ERROR_BITS) !== 32'h0)
+      fail($sformatf("a read that met the core reset returns ERROR %h", data));
+    expect_error(32'h0, "after the core reset");
+
+    // requests queued during the clearing go at the first ready edge
+    set_both_no_bank(0);
+    #(period_ns * 0.6);
+    apply_core_reset_start();
+    cycles(4);
+    queue_no_bank(2, 0, 7, 30, 0, 15, 16'h0, 0, 1, cycle);
+    queue_no_bank(3, 1, 6, 70, 0, 15, 16'h0, 0, 1, cycle);
+    #(period_ns * 0.45);
+    apply_core_reset_end();
+    wait_core_ready(1000);
+    cycles(2);
+    if (taken_cycle(2, 0) != ready_rise_cycle || taken_cycle(3, 1) != ready_rise_cycle)
+      fail($sformatf("requests after the core reset taken at %0d and %0d, ready rose at %0d",
+                     taken_cycle(2, 0), taken_cycle(3, 1), ready_rise_cycle));
+    expect_error(32'h0006_0000, "requests in the first ready cycle after a core reset");
+    clear_error(ERROR_NO_BANK_RELEASE | ERROR_NO_BANK_ENTRY);
+  endtask
+
+  // stray requests copy one of the engine's own quads with bank 6 or 7
+  bit stray_on = 0;
+  int strays_sent [ENGINES][2];
+
+  function automatic void queue_stray(int e, longint earliest);
+    int kind;
+    int slot;
+    int pos;
+    int cov;
+    int wave_slot;
+    logic [15:0] tickets;
+    kind = $urandom_range(1);
+    slot = $urandom_range(127);
+    pos = $urandom_range(15);
+    cov = $urandom_range(15);
+    wave_slot = $urandom_range(31);
+    tickets = 16'($urandom);
+    if (engine[e].waves.size() != 0) begin
+      rov_wave wave;
+      int i;
+      wave = engine[e].waves[$urandom_range(engine[e].waves.size() - 1)];
+      i = $urandom_range(7);
+      slot = wave.tile_slot[i];
+      pos = wave.pos[i];
+      cov = wave.cov[i];
+      wave_slot = wave.slot;
+      if (wave.ticket_cycle[i] >= 0)
+        tickets = wave.tickets[i];
+    end
+    queue_no_bank(e, kind, 6 + $urandom_range(1), slot, pos, cov, tickets, wave_slot, $urandom_range(1) == 1, earliest);
+    strays_sent[e][kind]++;
+  endfunction
+
+  task automatic stray_stream(int first_engine, int percent);
+    while (stray_on) begin
+      for (int e = first_engine; e < ENGINES; e++)
+        if (engine[e].release_queue.size() < 4 && engine[e].entry_queue.size() < 12 && $urandom_range(99) < percent)
+          queue_stray(e, cycle);
+      @(posedge clk_core);
+    end
+  endtask
+
+  // the other engines keep sending stray requests meanwhile
+  task automatic wait_engine_idle(int e, int limit);
+    int guard;
+    guard = 0;
+    while (engine[e].busy() || !model.idle()) begin
+      @(posedge clk_core);
+      guard++;
+      if (guard > limit) begin
+        fail($sformatf("engine %0d does not drain within %0d cycles", e, limit));
+        return;
+      end
+    end
+  endtask
+
+  // release to grant, uncontended, while every other engine sends stray
+  // requests on every cycle and engine 0 sends one ahead of each of its own
+  task automatic stray_latency();
+    int x [8];
+    int y [8];
+    int pos [8];
+    int cov [8];
+    int worst;
+    rov_wave first;
+    rov_wave second;
+    worst = 0;
+    stray_on = 1;
+    fork
+      stray_stream(1, 100);
+      begin
+        for (int round = 0; round < 8; round++) begin
+          int b;
+          int latency;
+          int px;
+          int py;
+          b = round % 6;
+          tile_for(0, b, 11, 0, px, py);
+          x[0] = px;
+          y[0] = py;
+          pos[0] = 4 * (round % 4) + round / 4;
+          cov[0] = 15;
+          fill_wave(0, b, 8'h01, x, y, pos, cov);
+          add_wave(0, x, y, pos, cov, cycle, first);
+          first.hold = 8'h01;
+          wait_granted(first, 1000);
+          queue_stray(0, cycle);
+          fill_wave(0, b, 8'h01, x, y, pos, cov);
+          add_wave(0, x, y, pos, cov, cycle, second);
+          wait_tickets(second, 1000);
+          while (second.entries_sent != 8)
+            @(posedge clk_core);
+          cycles(40);
+          if (second.granted)
+            fail("a wave was granted before its last waiting quad's predecessor released");
+          queue_no_bank(0, 0, 6 + round % 2, first.tile_slot[0], first.pos[0], first.cov[0], 16'h0, 0, round % 2 == 1, cycle);
+          engine[0].release_quad(first, 0, cycle);
+          wait_granted(second, 200);
+          latency = int'(second.grant_cycle - 1 - first.release_cycle[0]);
+          if (latency > 12)
+            fail($sformatf("release to grant took %0d cycles in bank %0d among stray requests", latency, b));
+          if (latency > worst)
+            worst = latency;
+          wait_engine_idle(0, 1000);
+        end
+        stray_on = 0;
+      end
+    join
+    wait_idle(2000);
+    $display("no_bank: release to grant at most %0d cycles among stray requests", worst);
+  endtask
+
+  // stray requests mixed into random traffic, with a register-port reset
+  // and then a core reset in mid-traffic
+  task automatic no_bank_traffic();
+    longint exact_before;
+    logic [31:0] data;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      strays_sent[e][0] = 0;
+      strays_sent[e][1] = 0;
+    end
+    exact_before = model.checked_exact;
+    set_random_behaviour(15, 0, 10, 40);
+    stray_on = 1;
+    fork
+      begin
+        random_traffic(2000, 2, 10);
+        stray_on = 0;
+      end
+      stray_stream(0, 4);
+      begin
+        int guard;
+        cycles(800);
+        guard = 0;
+        while (!(model.expect_no_bank_release && model.expect_no_bank_entry) && guard < 1000) begin
+          @(posedge clk_core);
+          guard++;
+        end
+        @(posedge clk_reg);
+        #1.3;
+        rst_reg_n = 1'b0;
+        repeat (3) @(posedge clk_reg);
+        #1.1;
+        rst_reg_n = 1'b1;
+        reg_read(ADDR_ERROR, data);
+        if ((data & (ERROR_NO_BANK_RELEASE | ERROR_NO_BANK_ENTRY)) != (ERROR_NO_BANK_RELEASE | ERROR_NO_BANK_ENTRY))
+          fail($sformatf("ERROR reads %h after a register-port reset in traffic with stray requests", data));
+      end
+    join
+    set_random_behaviour(0, 0, 0, 0);
+    wait_idle(20000);
+    for (int e = 0; e < ENGINES; e++)
+      if (strays_sent[e][0] == 0 || strays_sent[e][1] == 0)
+        fail($sformatf("engine %0d sent %0d stray releases and %0d stray entry requests", e, strays_sent[e][0], strays_sent[e][1]));
+    $display("no_bank: %0d stray releases and %0d stray entry requests in traffic, %0d tickets checked at exact latency",
+             model.no_bank_releases, model.no_bank_entries, model.checked_exact - exact_before);
+    if (model.checked_exact - exact_before < 500)
+      fail("too few tickets checked at exact latency among stray requests");
+    check_idle_and_errors("stray requests in random traffic");
+
+    stray_latency();
+    check_idle_and_errors("stray requests around release to grant");
+
+    set_random_behaviour(10, 5, 5, 20);
+    stray_on = 1;
+    fork
+      begin
+        random_traffic(600, 3, 6);
+        stray_on = 0;
+      end
+      stray_stream(0, 5);
+    join
+    #(period_ns * 0.4);
+    apply_core_reset_start();
+    cycles(3);
+    set_random_behaviour(0, 0, 0, 0);
+    #(period_ns * 0.45);
+    apply_core_reset_end();
+    wait_core_ready(1000);
+    expect_error(32'h0, "after a core reset in traffic with stray requests");
+    random_traffic(300, 2, 4);
+  endtask
+
+  task automatic test_no_bank();
+    no_bank_ports();
+    no_bank_writes();
+    no_bank_read();
+    no_bank_sweep();
+    no_bank_resets();
+    no_bank_traffic();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "bist": test_bist();
+      "stall": test_stall();
+      "park": test_park();
+      "wait_full": test_wait_full();
+      "wait_fill": test_wait_fill();
+      "latency": test_latency();
+      "interleave": test_interleave();
+      "random": test_random();
+      "spread": test_spread();
+      "no_bank": test_no_bank();
+      "no_bank_ports": no_bank_ports();
+      "no_bank_writes": no_bank_writes();
+      "no_bank_read": no_bank_read();
+      "no_bank_sweep": no_bank_sweep();
+      "no_bank_resets": no_bank_resets();
+      "no_bank_traffic": no_bank_traffic();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
   initial begin
     model = new;
     for (int e = 0; e < ENGINES; e++) begin
@@ -2154,33 +2812,33 @@ module rov_tb;
 
     start_up();
 
-    case (test_name)
-      "workload": test_workload();
-      "reset_core": test_reset_core();
-      "reset_reg": test_reset_reg();
-      "bist": test_bist();
-      "stall": test_stall();
-      "park": test_park();
-      "wait_full": test_wait_full();
-      "wait_fill": test_wait_fill();
-      "latency": test_latency();
-      "interleave": test_interleave();
-      "random": test_random();
-      "spread": test_spread();
-      default: fail({"unknown test ", test_name});
-    endcase
-
-    check_idle_and_errors("end of test");
+    // a comma-separated list runs its tests in turn
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == ",") begin
+          string name;
+          name = test_name.substr(from, i - 1);
+          run_test(name);
+          check_idle_and_errors({"end of ", name});
+          from = i + 1;
+        end
+      end
+    end
 
     $display("test %s: %0d cycles, %0d grants checked, %0d tickets at exactly %0d cycles, %0d tickets late",
              test_name, cycle, model.grants_checked, model.checked_exact, LATENCY, model.checked_late);
+    if (regs_check_bound)
+      for (int b = 16; b < 19; b++)
+        $display("register block: ERROR[%0d] set in the cycle of a clearing write %0d times", b, regs_check_overlaps[b]);
     if (test_name == "workload")
       $display("FIGURE cycles %0d", cycle);
-    if (failures + model.failures + rule_failures + u_cfg.failures == 0 && model.grants_checked > 0) begin
+    if (all_failures() == 0 && model.grants_checked > 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("%0d bench, %0d model, %0d rule, %0d register port failures",
-               failures, model.failures, rule_failures, u_cfg.failures);
+      $display("%0d bench, %0d model, %0d rule, %0d register port, %0d register block failures",
+               failures, model.failures, rule_failures, u_cfg.failures, regs_check_failures);
       $display("BENCH FAIL");
     end
     finished = 1;

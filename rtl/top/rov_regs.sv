@@ -13,6 +13,8 @@ module rov_regs #(
   input  logic [BANKS-1:0]   bank_idle,
   input  logic [BANKS-1:0]   bank_error_release,
   input  logic [BANKS-1:0]   bank_error_entry,
+  input  logic               no_bank_release,
+  input  logic               no_bank_entry,
   input  logic               bist_running,
   input  logic               bist_done,
   input  logic               bist_passed,
@@ -62,18 +64,28 @@ module rov_regs #(
   logic [BANKS-1:0] error_release;
   logic [BANKS-1:0] error_entry;
   logic             error_refused;
+  logic             error_no_bank_release;
+  logic             error_no_bank_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error_release <= '0;
-      error_entry   <= '0;
-      error_refused <= 1'b0;
+      error_release         <= '0;
+      error_entry           <= '0;
+      error_refused         <= 1'b0;
+      error_no_bank_release <= 1'b0;
+      error_no_bank_entry   <= 1'b0;
     end else begin
       if (write_error) begin
-        error_release <= error_release & ~access_wdata[BANKS-1:0];
-        error_entry   <= error_entry & ~access_wdata[8 +: BANKS];
-        error_refused <= error_refused & ~access_wdata[16];
+        error_release         <= error_release & ~access_wdata[BANKS-1:0];
+        error_entry           <= error_entry & ~access_wdata[8 +: BANKS];
+        error_refused         <= error_refused & ~access_wdata[16];
+        error_no_bank_release <= error_no_bank_release & ~access_wdata[17];
+        error_no_bank_entry   <= error_no_bank_entry & ~access_wdata[18];
       end
+      if (no_bank_release)
+        error_no_bank_release <= 1'b1;
+      if (no_bank_entry)
+        error_no_bank_entry <= 1'b1;
       for (int b = 0; b < BANKS; b++) begin
         if (bank_error_release[b])
           error_release[b] <= 1'b1;
@@ -87,7 +99,7 @@ module rov_regs #(
 
   logic write_data_unused;
 
-  assign write_data_unused = ^{access_wdata[31:17], access_wdata[15:14], access_wdata[7:6]};
+  assign write_data_unused = ^{access_wdata[31:19], access_wdata[15:14], access_wdata[7:6]};
 
   // read data
   logic [31:0] read_value;
@@ -97,7 +109,8 @@ module rov_regs #(
     case (access_address)
       ADDRESS_ID:      read_value = ID_VALUE;
       ADDRESS_STATUS:  read_value = 32'({bist_passed, bist_done, bist_running, ready_status, 2'b00, bank_idle});
-      ADDRESS_ERROR:   read_value = 32'({error_refused, 2'b00, error_entry, 2'b00, error_release});
+      ADDRESS_ERROR:   read_value = 32'({error_no_bank_entry, error_no_bank_release, error_refused, 2'b00, error_entry, 2'b00,
+                                          error_release});
       ADDRESS_FAIL_LO: read_value = bist_fail_map[31:0];
       ADDRESS_FAIL_HI: read_value = 32'(bist_fail_map[BANKS*9-1:32]);
       default:         read_value = '0;

@@ -241,6 +241,15 @@ module rov_top (
     assign reserved_unused = ^{entry[39], release_request[31:18]};
   end
 
+  // a taken request that names bank 6 or 7, for ERROR[18:17]
+  logic [ENGINES-1:0] entry_no_bank;
+  logic [ENGINES-1:0] release_no_bank;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_no_bank
+    assign entry_no_bank[e]   = entry_pin_valid[e] && entry_pin_ready[e] && entry_bank[e*3 +: 3] >= 3'd6;
+    assign release_no_bank[e] = release_pin_valid[e] && release_pin_ready[e] && release_bank[e*3 +: 3] >= 3'd6;
+  end
+
   logic [ENGINES-1:0] entry_taken_unused;
 
   rov_xbar #(
@@ -404,6 +413,8 @@ module rov_top (
     .bank_idle          (bank_idle),
     .bank_error_release (bank_error_release),
     .bank_error_entry   (bank_error_entry),
+    .no_bank_release    (|release_no_bank),
+    .no_bank_entry      (|entry_no_bank),
     .bist_running       (bist_running),
     .bist_done          (bist_finished),
     .bist_passed        (bist_passed),

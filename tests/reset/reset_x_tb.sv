@@ -22,6 +22,8 @@ module reset_x_tb;
   logic [71:0] gnt_data;
   logic [31:0] cfg_rdata;
   logic [27:0] scan_out;
+  logic cfg_req = 1'b0;
+  logic [11:0] cfg_addr = '0;
 
   rov_top dut (
     .clk_core   (clk_core),
@@ -47,10 +49,10 @@ module reset_x_tb;
     .gnt_valid  (gnt_valid),
     .gnt_ready  ('0),
     .gnt_data   (gnt_data),
-    .cfg_req    (1'b0),
+    .cfg_req    (cfg_req),
     .cfg_ack    (cfg_ack),
     .cfg_we     (1'b0),
-    .cfg_addr   ('0),
+    .cfg_addr   (cfg_addr),
     .cfg_wdata  ('0),
     .cfg_rdata  (cfg_rdata)
   );
@@ -93,6 +95,21 @@ module reset_x_tb;
       if (ready_cycle < 0 && qin_ready === 6'h3f)
         ready_cycle = cycle;
     end
+
+    // ERROR, with bits 18:17, reads known and clear after the reset
+    @(posedge clk_reg);
+    #0.1;
+    cfg_addr = 12'h008;
+    cfg_req = 1'b1;
+    for (int cycle = 0; cycle < 64 && cfg_ack !== 1'b1; cycle++)
+      @(posedge clk_reg);
+    #0.1;
+    checks++;
+    if (cfg_ack !== 1'b1 || cfg_rdata !== 32'd0) begin
+      failures++;
+      $display("ERROR after reset: ack %b, read %h", cfg_ack, cfg_rdata);
+    end
+    cfg_req = 1'b0;
 
     $display("%0d checks over %0d core cycles after the release, ready from cycle %0d",
              checks, RUN_CYCLES, ready_cycle);
