@@ -93,14 +93,14 @@ reason = "the core's acknowledge returns to the register port through a two-flop
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.access_rdata"]
-reason = "held while the acknowledge is up, and taken on the register clock only after the synchronized acknowledge"
+reason = "written with the acknowledge and held while it is up; the register port takes it only after the synchronized acknowledge, and only while the core reset on the register clock has been released at that edge and the two before it, so a word that a core reset has cleared is never taken"
 
 # resets
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through the synchronizer of its own domain"
+reason = "each reset is asserted asynchronously and released through a synchronizer on the clock of each domain that reads it; the core reset also has one on the register clock, for the register port's view of the core"
 
 [[crossing]]
 scheme = "other"

@@ -89,7 +89,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # register port crossings
 # The request and the acknowledge pass two-flop synchronizers, and the address, write data and
-# read data are held by the handshake until the synchronized qualifier has been taken. Each path
+# read data are held by the handshake until the synchronized qualifier has been taken. A core reset
+# clears the acknowledge and the read data together, and the register port takes neither until the
+# core reset on its own clock has been released for the synchronizer's two edges. Each path
 # is bounded to one core period so that the held word settles before the qualifier can use it,
 # and hold is not checked across the unrelated clocks.
 set_max_delay 1111 -ignore_clock_latency -from $reg_launch -to [get_clocks clk_core]
@@ -98,8 +100,9 @@ set_max_delay 1111 -ignore_clock_latency -from $core_launch -to [get_clocks clk_
 set_false_path -hold -from $core_launch -to [get_clocks clk_reg]
 
 # resets
-# Each reset is asserted asynchronously and released through the synchronizer of its own domain.
-# The pin is bounded to one period of that domain, and hold does not apply to an asynchronous pin.
+# Each reset is asserted asynchronously and released through a synchronizer on each clock that it
+# reaches, the core reset on both. Each pin is bounded to one period of its own domain, and hold
+# does not apply to an asynchronous pin.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_reg_n]

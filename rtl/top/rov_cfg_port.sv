@@ -3,6 +3,7 @@ module rov_cfg_port #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_reset_n,
   input  logic        cfg_req,
   input  logic        cfg_we,
   input  logic [11:0] cfg_addr,
@@ -61,6 +62,23 @@ module rov_cfg_port #(
     .sync_out (acknowledge_sync)
   );
 
+  // The core reset on this clock falls at once with the core's. An
+  // acknowledge is taken only if that reset was released at this edge and the
+  // two before it, which covers the synchronizer's two edges, so that an
+  // acknowledge that a core reset cut short is never taken, whatever the
+  // length of the reset pulse. The request then stays up, and the core
+  // performs the access again after its clearing.
+  logic core_reset_seen_n;
+  logic core_reset_held_n;
+  logic core_running;
+
+  always_ff @(posedge clk) begin
+    core_reset_seen_n <= core_reset_n;
+    core_reset_held_n <= core_reset_seen_n;
+  end
+
+  assign core_running = core_reset_n && core_reset_seen_n && core_reset_held_n;
+
   // handshake
   state_t                state;
   logic [GUARD_BITS-1:0] guard;
@@ -82,7 +100,7 @@ module rov_cfg_port #(
         end
 
         REQUEST: begin
-          if (acknowledge_sync) begin
+          if (acknowledge_sync && core_running) begin
             state     <= ACKNOWLEDGE;
             cfg_ack   <= 1'b1;
             cfg_rdata <= access_rdata;

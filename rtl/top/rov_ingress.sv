@@ -12,7 +12,7 @@ module rov_ingress #(
   output logic        launch_valid,
   output logic [2:0]  launch_bank,
   output logic [55:0] launch_data,
-  input  logic        quad_taken,
+  input  logic [2:0]  quad_taken,
   input  logic        ticket_valid,
   input  logic [2:0]  ticket_bank,
   input  logic [28:0] ticket_data,

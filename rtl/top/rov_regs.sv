@@ -53,11 +53,23 @@ module rov_regs #(
       ready_status <= core_ready;
   end
 
-  // an access waits until the core has left reset and finished clearing
+  // an access waits until the core has left reset and finished clearing,
+  // and is served while BIST runs
+  logic cleared;
+  logic access_open;
   logic perform;
   logic write_error;
 
-  assign perform     = request_sync && !access_acknowledge && ready_status;
+  assign access_open = ready_status || cleared;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      cleared <= 1'b0;
+    else
+      cleared <= access_open;
+  end
+
+  assign perform     = request_sync && !access_acknowledge && access_open;
   assign write_error = perform && access_write && access_address == ADDRESS_ERROR;
 
   // sticky error bits, set on each drop pulse of a bank; a new drop wins over a clearing write
@@ -108,7 +120,7 @@ module rov_regs #(
     read_value = '0;
     case (access_address)
       ADDRESS_ID:      read_value = ID_VALUE;
-      ADDRESS_STATUS:  read_value = 32'({bist_passed, bist_done, bist_running, ready_status, 2'b00, bank_idle});
+      ADDRESS_STATUS:  read_value = 32'({bist_passed, bist_done, bist_running, ready_status && !bist_running, 2'b00, bank_idle});
       ADDRESS_ERROR:   read_value = 32'({error_no_bank_entry, error_no_bank_release, error_refused, 2'b00, error_entry, 2'b00,
                                           error_release});
       ADDRESS_FAIL_LO: read_value = bist_fail_map[31:0];

@@ -51,6 +51,16 @@ module rov_top (
     .rst_sync_n  (reg_rst_n)
   );
 
+  // the core reset as the register port sees it
+  logic core_rst_reg_n;
+
+  rov_reset_sync u_core_reset_reg_sync (
+    .clk         (clk_reg),
+    .rst_async_n (rst_core_n),
+    .scan_mode   (scan_mode),
+    .rst_sync_n  (core_rst_reg_n)
+  );
+
   // bank signals, bank b in slice b
   logic [BANKS-1:0]        quad_valid;
   logic [BANKS*3-1:0]      quad_engine;
@@ -99,7 +109,7 @@ module rov_top (
   logic [ENGINES-1:0]    launch_valid;
   logic [ENGINES*3-1:0]  launch_bank;
   logic [ENGINES*56-1:0] launch_data;
-  logic [ENGINES-1:0]    quad_taken;
+  logic [ENGINES*3-1:0]  quad_taken;
   logic [ENGINES-1:0]    ticket_back_valid;
   logic [ENGINES*3-1:0]  ticket_back_bank;
   logic [ENGINES*29-1:0] ticket_back_data;
@@ -119,7 +129,7 @@ module rov_top (
       .launch_valid (launch_valid[e]),
       .launch_bank  (launch_bank[e*3 +: 3]),
       .launch_data  (launch_data[e*56 +: 56]),
-      .quad_taken   (quad_taken[e]),
+      .quad_taken   (quad_taken[e*3 +: 3]),
       .ticket_valid (ticket_back_valid[e]),
       .ticket_bank  (ticket_back_bank[e*3 +: 3]),
       .ticket_data  (ticket_back_data[e*29 +: 29]),
@@ -157,7 +167,7 @@ module rov_top (
   );
 
   logic [BANKS*29-1:0] ticket_payload;
-  logic [BANKS-1:0]    ticket_taken_unused;
+  logic [BANKS*3-1:0]  ticket_taken_unused;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_ticket_payload
     assign ticket_payload[b*29 +: 29] = {ticket_seq[b*6 +: 6], ticket_slot[b*7 +: 7], ticket_tickets[b*16 +: 16]};
@@ -167,8 +177,7 @@ module rov_top (
     .WIDTH             (29),
     .DEPTH             (4),
     .IN_STAGES         (1),
-    .SENDER_REGISTERED (0),
-    .READY_REGISTERED  (0)
+    .SENDER_REGISTERED (0)
   ) u_ticket_xbar (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
@@ -250,7 +259,7 @@ module rov_top (
     assign release_no_bank[e] = release_pin_valid[e] && release_pin_ready[e] && release_bank[e*3 +: 3] >= 3'd6;
   end
 
-  logic [ENGINES-1:0] entry_taken_unused;
+  logic [ENGINES*3-1:0] entry_taken_unused;
 
   rov_xbar #(
     .WIDTH             (36),
@@ -275,7 +284,7 @@ module rov_top (
   );
 
   logic [BANKS*ENGINES-1:0] release_bank_ready;
-  logic [ENGINES-1:0]       release_taken_unused;
+  logic [ENGINES*3-1:0]     release_taken_unused;
   logic [BANKS*3-1:0]       release_source_unused;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_release_ready
@@ -307,14 +316,13 @@ module rov_top (
   logic [ENGINES-1:0]   gather_valid;
   logic [ENGINES*3-1:0] gather_bank_unused;
   logic [ENGINES*5-1:0] gather_wave;
-  logic [BANKS-1:0]     grant_taken_unused;
+  logic [BANKS*3-1:0]   grant_taken_unused;
 
   rov_xbar #(
     .WIDTH             (5),
     .DEPTH             (4),
     .IN_STAGES         (1),
-    .SENDER_REGISTERED (0),
-    .READY_REGISTERED  (0)
+    .SENDER_REGISTERED (0)
   ) u_grant_xbar (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
@@ -386,6 +394,7 @@ module rov_top (
   rov_cfg_port u_cfg_port (
     .clk                (clk_reg),
     .rst_n              (reg_rst_n),
+    .core_reset_n       (core_rst_reg_n),
     .cfg_req            (cfg_req),
     .cfg_we             (cfg_we),
     .cfg_addr           (cfg_addr),

@@ -5,9 +5,9 @@ module rov_xbar #(
   parameter int DEPTH = 4,
   parameter int IN_STAGES = 0,
   parameter int SENDER_REGISTERED = 1,
-  parameter int READY_REGISTERED = 1,
   localparam int DEST_BITS = $clog2(OUTPUTS),
-  localparam int SOURCE_BITS = $clog2(INPUTS)
+  localparam int SOURCE_BITS = $clog2(INPUTS),
+  localparam int TAKEN_BITS = $clog2(OUTPUTS + 1)
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
@@ -17,7 +17,7 @@ module rov_xbar #(
   input  logic [INPUTS*DEST_BITS-1:0]    in_dest,
   input  logic [INPUTS*WIDTH-1:0]        in_data,
   output logic [INPUTS-1:0]              in_ready,
-  output logic [INPUTS-1:0]              in_taken,
+  output logic [INPUTS*TAKEN_BITS-1:0]   in_taken,
   input  logic [OUTPUTS*INPUTS-1:0]      out_ready,
   output logic [OUTPUTS-1:0]             out_valid,
   output logic [OUTPUTS*SOURCE_BITS-1:0] out_source,
@@ -25,33 +25,16 @@ module rov_xbar #(
   output logic                           empty
 );
 
-  logic [INPUTS-1:0]           candidate_valid;
-  logic [INPUTS*DEST_BITS-1:0] candidate_dest;
-  logic [INPUTS*WIDTH-1:0]     candidate_data;
-  logic [INPUTS-1:0]           candidate_taken;
-  logic [INPUTS-1:0]           queue_empty;
-  logic [OUTPUTS*INPUTS-1:0]   grant;
+  logic [INPUTS*OUTPUTS-1:0]       offer_valid;
+  logic [INPUTS*OUTPUTS*WIDTH-1:0] offer_data;
+  logic [INPUTS*OUTPUTS-1:0]       offer_taken;
+  logic [INPUTS-1:0]               queue_empty;
 
   // input queues
-  // The queues pick their candidates by the readies of the previous cycle,
-  // and each output takes a request only while its ready is high now. A far
-  // output's ready then passes only the select next to that output.
+  // Each queue offers its oldest entry for every output at once, and each
+  // output takes a request only while its ready is high now. A far output's
+  // ready then passes only the select next to that output.
   for (genvar i = 0; i < INPUTS; i++) begin : g_input
-    logic [OUTPUTS-1:0] dest_ready;
-
-    for (genvar o = 0; o < OUTPUTS; o++) begin : g_ready
-      if (READY_REGISTERED != 0) begin : g_registered
-        always_ff @(posedge clk) begin
-          if (!rst_n)
-            dest_ready[o] <= 1'b0;
-          else
-            dest_ready[o] <= out_ready[o*INPUTS+i];
-        end
-      end else begin : g_direct
-        assign dest_ready[o] = out_ready[o*INPUTS+i];
-      end
-    end
-
     rov_xbar_queue #(
       .OUTPUTS           (OUTPUTS),
       .WIDTH             (WIDTH),
@@ -59,21 +42,19 @@ module rov_xbar #(
       .IN_STAGES         (IN_STAGES),
       .SENDER_REGISTERED (SENDER_REGISTERED)
     ) u_queue (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .scan_en         (scan_en),
-      .enable          (enable),
-      .push_valid      (in_valid[i]),
-      .push_dest       (in_dest[i*DEST_BITS +: DEST_BITS]),
-      .push_data       (in_data[i*WIDTH +: WIDTH]),
-      .ready           (in_ready[i]),
-      .dest_ready      (dest_ready),
-      .candidate_valid (candidate_valid[i]),
-      .candidate_dest  (candidate_dest[i*DEST_BITS +: DEST_BITS]),
-      .candidate_data  (candidate_data[i*WIDTH +: WIDTH]),
-      .candidate_taken (candidate_taken[i]),
-      .taken           (in_taken[i]),
-      .empty           (queue_empty[i])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .enable      (enable),
+      .push_valid  (in_valid[i]),
+      .push_dest   (in_dest[i*DEST_BITS +: DEST_BITS]),
+      .push_data   (in_data[i*WIDTH +: WIDTH]),
+      .ready       (in_ready[i]),
+      .offer_valid (offer_valid[i*OUTPUTS +: OUTPUTS]),
+      .offer_data  (offer_data[i*OUTPUTS*WIDTH +: OUTPUTS*WIDTH]),
+      .offer_taken (offer_taken[i*OUTPUTS +: OUTPUTS]),
+      .taken       (in_taken[i*TAKEN_BITS +: TAKEN_BITS]),
+      .empty       (queue_empty[i])
     );
   end
 
@@ -86,9 +67,8 @@ module rov_xbar #(
     logic [WIDTH-1:0]       data;
 
     for (genvar i = 0; i < INPUTS; i++) begin : g_request
-      assign request[i] = candidate_valid[i]
-                        && candidate_dest[i*DEST_BITS +: DEST_BITS] == DEST_BITS'(o)
-                        && out_ready[o*INPUTS+i];
+      assign request[i]               = offer_valid[i*OUTPUTS+o] && out_ready[o*INPUTS+i];
+      assign offer_taken[i*OUTPUTS+o] = winner[i];
     end
 
     always_comb begin
@@ -112,7 +92,7 @@ module rov_xbar #(
     always_comb begin
       data = '0;
       for (int i = 0; i < INPUTS; i++)
-        data = data | (candidate_data[i*WIDTH +: WIDTH] & {WIDTH{winner[i]}});
+        data = data | (offer_data[(i*OUTPUTS+o)*WIDTH +: WIDTH] & {WIDTH{winner[i]}});
     end
 
     always_ff @(posedge clk) begin
@@ -122,16 +102,9 @@ module rov_xbar #(
         pointer <= winner_index == SOURCE_BITS'(INPUTS - 1) ? '0 : winner_index + SOURCE_BITS'(1);
     end
 
-    assign grant[o*INPUTS +: INPUTS]                = winner;
     assign out_valid[o]                             = |request;
     assign out_source[o*SOURCE_BITS +: SOURCE_BITS] = winner_index;
     assign out_data[o*WIDTH +: WIDTH]               = data;
-  end
-
-  always_comb begin
-    candidate_taken = '0;
-    for (int o = 0; o < OUTPUTS; o++)
-      candidate_taken = candidate_taken | grant[o*INPUTS +: INPUTS];
   end
 
   assign empty = &queue_empty;

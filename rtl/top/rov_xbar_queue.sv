@@ -5,7 +5,8 @@ module rov_xbar_queue #(
   parameter int IN_STAGES = 0,
   parameter int SENDER_REGISTERED = 1,
   localparam int DEST_BITS = $clog2(OUTPUTS),
-  localparam int COUNT_BITS = $clog2(DEPTH + 4)
+  localparam int COUNT_BITS = $clog2(DEPTH + 4),
+  localparam int TAKEN_BITS = $clog2(OUTPUTS + 1)
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -15,12 +16,10 @@ module rov_xbar_queue #(
   input  logic [DEST_BITS-1:0] push_dest,
   input  logic [WIDTH-1:0]     push_data,
   output logic                 ready,
-  input  logic [OUTPUTS-1:0]   dest_ready,
-  output logic                 candidate_valid,
-  output logic [DEST_BITS-1:0] candidate_dest,
-  output logic [WIDTH-1:0]     candidate_data,
-  input  logic                 candidate_taken,
-  output logic                 taken,
+  output logic [OUTPUTS-1:0]       offer_valid,
+  output logic [OUTPUTS*WIDTH-1:0] offer_data,
+  input  logic [OUTPUTS-1:0]       offer_taken,
+  output logic [TAKEN_BITS-1:0]    taken,
   output logic                 empty
 );
 
@@ -59,15 +58,16 @@ module rov_xbar_queue #(
     assign entry_data  = push_data;
   end
 
-  // slots kept in arrival order by an age matrix, so that an entry whose
-  // destination is stalled never holds back entries for other destinations
+  // slots kept in arrival order by an age matrix; the oldest entry of each
+  // destination is offered to that destination in every cycle, whatever the
+  // readies do, so that an entry never waits behind entries for other
+  // destinations and an output's rotating select never passes over it
   logic [DEPTH-1:0]         slot_valid;
   logic [DEST_BITS-1:0]     slot_dest [DEPTH];
   logic [WIDTH-1:0]         slot_data [DEPTH];
   logic [DEPTH*DEPTH-1:0]   older;
   logic [DEPTH-1:0]         free_pick;
-  logic [DEPTH-1:0]         eligible;
-  logic [DEPTH-1:0]         pick;
+  logic [DEPTH-1:0]         head;
   logic [DEPTH-1:0]         release_slot;
   logic [DEPTH-1:0]         write_slot;
 
@@ -82,12 +82,7 @@ module rov_xbar_queue #(
 
   assign write_slot = entry_valid ? free_pick : '0;
 
-  // oldest entry per destination, and the oldest of those that could go in
-  // the previous cycle; with none of them, the oldest entry is offered, so
-  // that a destination whose ready rises loses no cycle
-  logic [DEPTH-1:0] head;
-  logic [DEPTH-1:0] eligible_pick;
-
+  // oldest entry per destination
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
       logic blocked;
@@ -96,36 +91,27 @@ module rov_xbar_queue #(
         if (k != j && slot_valid[k] && older[j*DEPTH+k] && slot_dest[k] == slot_dest[j])
           blocked = 1'b1;
       end
-      eligible[j] = slot_valid[j] && dest_ready[slot_dest[j]] && !blocked;
+      head[j] = slot_valid[j] && !blocked;
     end
-    for (int j = 0; j < DEPTH; j++) begin
-      logic beaten;
-      logic behind;
-      beaten  = 1'b0;
-      behind  = 1'b0;
-      for (int k = 0; k < DEPTH; k++) begin
-        if (k != j && eligible[k] && older[j*DEPTH+k])
-          beaten = 1'b1;
-        if (k != j && slot_valid[k] && older[j*DEPTH+k])
-          behind = 1'b1;
-      end
-      eligible_pick[j] = eligible[j] && !beaten;
-      head[j]          = slot_valid[j] && !behind;
-    end
-    pick = |eligible ? eligible_pick : head;
   end
+
+  // one offer per destination
+  logic [DEPTH-1:0] offer_slot [OUTPUTS];
 
   always_comb begin
-    candidate_valid = |pick;
-    candidate_dest  = '0;
-    candidate_data  = '0;
-    for (int j = 0; j < DEPTH; j++) begin
-      candidate_dest = candidate_dest | (slot_dest[j] & {DEST_BITS{pick[j]}});
-      candidate_data = candidate_data | (slot_data[j] & {WIDTH{pick[j]}});
+    release_slot = '0;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      offer_valid[o]                = 1'b0;
+      offer_data[o*WIDTH +: WIDTH] = '0;
+      for (int j = 0; j < DEPTH; j++) begin
+        offer_slot[o][j] = head[j] && slot_dest[j] == DEST_BITS'(o);
+        offer_valid[o]   = offer_valid[o] | offer_slot[o][j];
+        offer_data[o*WIDTH +: WIDTH] = offer_data[o*WIDTH +: WIDTH] | (slot_data[j] & {WIDTH{offer_slot[o][j]}});
+      end
+      if (offer_taken[o])
+        release_slot = release_slot | offer_slot[o];
     end
   end
-
-  assign release_slot = candidate_taken ? pick : '0;
 
   // slot state
   always_ff @(posedge clk) begin
@@ -176,6 +162,13 @@ module rov_xbar_queue #(
   logic [COUNT_BITS-1:0] occupancy;
   logic [COUNT_BITS-1:0] occupancy_next;
   logic [COUNT_BITS-1:0] demand;
+  logic [TAKEN_BITS-1:0] released;
+
+  always_comb begin
+    released = '0;
+    for (int o = 0; o < OUTPUTS; o++)
+      released = released + TAKEN_BITS'(offer_taken[o]);
+  end
 
   always_comb begin
     occupancy = COUNT_BITS'(stage_valid);
@@ -183,7 +176,7 @@ module rov_xbar_queue #(
       occupancy = occupancy + COUNT_BITS'(slot_valid[j]);
   end
 
-  assign occupancy_next = occupancy + COUNT_BITS'(arriving) - COUNT_BITS'(candidate_taken);
+  assign occupancy_next = occupancy + COUNT_BITS'(arriving) - COUNT_BITS'(released);
 
   // a registered sender may already hold one more item that it took on the
   // previous ready, which lands a cycle later than the ones counted above
@@ -193,10 +186,10 @@ module rov_xbar_queue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
-      taken <= 1'b0;
+      taken <= '0;
     end else begin
       ready <= enable && demand <= COUNT_BITS'(DEPTH);
-      taken <= candidate_taken;
+      taken <= released;
     end
   end
 
