@@ -8,7 +8,6 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/virus.mk
-include eco/eco.mk
 
 .PHONY: bench ci ci-function ci-bank ci-equivalence ci-early ci-floorplan check-placed check-placed-fails signoff
 
@@ -26,8 +25,6 @@ ci-own-checks: check-eco-fails ir-hotspots-fails virus-report-fails check-handof
 ci-function:
 	signoff run signoff/rov_bank.toml --only lock,design --out build/ci/bank_design
 	signoff run signoff/rov_top.toml --only lock,design,bench --out build/ci/top_function
-	$(MAKE) $(ECO_RESULTS)/rov_top.json
-	signoff run signoff/rov_top_eco.toml --only lock,design,bench --out build/ci/eco_function
 
 # the bank through global placement, with its own checks
 ci-bank: $(RESULTS)/5_placed.odb check-placed check-placed-fails
@@ -139,7 +136,7 @@ own-checks: own-checks-layouts own-checks-runs
 
 # the own checks that read only the layouts
 .PHONY: own-checks-layouts own-checks-runs own-checks-beside
-own-checks-layouts: checks checks-top check-floorplan
+own-checks-layouts: checks checks-top check-floorplan check-reset-error-fails check-bench-checker-fails
 	python3 scripts/slvt_share.py build/bank/final.v
 	python3 scripts/slvt_share.py build/top/final.v
 
@@ -158,23 +155,16 @@ own-checks-beside: own-checks-layouts
 # A whole sign-off in three steps: the bank's layout and views; the bank's run beside the top's
 # layout; the top's run beside the own checks, each of which starts once the files that it reads
 # exist. The top's run and the checks beside it share the cores as SIGNOFF_TOP_CORES and
-# CHECK_THREADS give them. signoff-release signs off release 1.0.1's top, and signoff release
-# 1.1, whose top is the ECO's (eco/eco.mk).
-.PHONY: signoff-top-run signoff-release
+# CHECK_THREADS give them.
+.PHONY: signoff-top-run
 signoff-top-run:
 	signoff run signoff/rov_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
 
-signoff-release:
+signoff:
 	$(MAKE) views
 	$(MAKE) -j 2 signoff-bank top-layout
 	@mkdir -p build/signoff && touch $(TOP_RUN_MARKER)
 	$(MAKE) -j 2 signoff-top-run own-checks-beside
-
-signoff:
-	$(MAKE) views
-	$(MAKE) -j 2 signoff-bank eco-layouts
-	@mkdir -p build/signoff && touch $(ECO_RUN_MARKER)
-	$(MAKE) -j 2 signoff-eco-run eco-checks-beside
 
 # The ECO stage's repair, run on a copy of the routed bank under constraints
 # with 20 ps more uncertainty, must end with nothing failing; its summary

@@ -19,7 +19,7 @@ TOP_RTL = $(filter-out rtl/bank/%,$(call design_files,rov_top,["files"]))
 BENCH_FILES = $(filter-out $(MACRO_MODELS),$(call design_files,rov_top,["bench"]["files"]))
 
 .PHONY: checks checks-top checks-fails check-scan-bank check-scan-bank-fails check-scan-top check-scan-top-placed \
-  check-reset check-reset-fails check-bist check-bist-fails check-bist-top check-bist-top-placed \
+  check-reset check-reset-fails check-reset-error-fails check-bench-checker-fails check-bist check-bist-fails check-bist-top check-bist-top-placed \
   check-equiv-bank check-equiv-bank-fails check-equiv-top check-equiv-top-fails
 
 checks: check-scan-bank check-reset check-bist check-equiv-bank
@@ -92,6 +92,27 @@ check-reset-fails:
 	  $(call simulate,reset_x_tb,$(subst rtl/top/rov_cfg_port.sv,$(CHECKS)/reset_bad/rov_cfg_port.sv,$(call design_files,rov_top,["files"])) \
 	  $(RESET_MODELS) tests/reset/reset_x_tb.sv)
 	grep '^cycle [0-9]*: cfg_ack is x' $(CHECKS)/reset_bad/run.log
+
+# ERROR[18] without its reset must read unknown once the core is ready
+check-reset-error-fails:
+	@mkdir -p $(CHECKS)/reset_error_bad
+	sed -f tests/cases/reset_unreset_no_bank.sed rtl/top/rov_regs.sv > $(CHECKS)/reset_error_bad/rov_regs.sv
+	! cmp -s rtl/top/rov_regs.sv $(CHECKS)/reset_error_bad/rov_regs.sv
+	! scripts/run_check.sh $(CHECKS)/reset_error_bad/run.log $(SIM_SECONDS) '^RESET PASS' \
+	  $(call simulate,reset_x_tb,$(subst rtl/top/rov_regs.sv,$(CHECKS)/reset_error_bad/rov_regs.sv,$(call design_files,rov_top,["files"])) \
+	  $(RESET_MODELS) tests/reset/reset_x_tb.sv)
+	grep -q '^ERROR after reset: ack 1, read [0-9a-fA-F]*[xX]' $(CHECKS)/reset_error_bad/run.log
+
+# The checker that the bench binds into the register block must catch a clearing write of ERROR
+# that wins over a request naming bank 6 or 7 in its own cycle.
+CLEAR_WINS := $(CHECKS)/clear_wins
+check-bench-checker-fails:
+	rm -rf $(CLEAR_WINS) && mkdir -p $(CLEAR_WINS)
+	cp -r rtl tb scripts $(CLEAR_WINS)/
+	sed -f tests/cases/no_bank_clear_wins.sed rtl/top/rov_regs.sv > $(CLEAR_WINS)/rtl/top/rov_regs.sv
+	! cmp -s rtl/top/rov_regs.sv $(CLEAR_WINS)/rtl/top/rov_regs.sv
+	! $(CLEAR_WINS)/scripts/run_bench.sh $(abspath $(CLEAR_WINS))/bench > $(CLEAR_WINS)/bench.log 2>&1
+	grep -q '^MISMATCH .*were set and not cleared by a write' $(CLEAR_WINS)/bench/test=no_bank.log
 
 # memory BIST of the testbench on the bank's final netlist inside the top's RTL
 check-bist: $(CHECK_BANK)/final.v $(CHECKS)/cells/flavours.v
