@@ -82,7 +82,10 @@ synchronizer in its own domain, which holds the block in reset for two more
 rising edges after the pin rises. Any pulse long enough to clear the
 synchronizer's flops therefore resets the domain, but the clock must run for
 the release and for the clearing that follows a core reset. The two domains may
-be reset alone or together, in any order.
+be reset alone or together, in any order. Each domain takes its reset at its
+clock's edges, so ``clk_reg`` must run while ``rst_reg_n`` is low before
+``rst_core_n`` is released. Once the register port has been reset,
+``clk_reg`` may stop between accesses, and the core runs on without it.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -169,7 +172,8 @@ specification, Interfaces.
 
 The time from phase 1 to phase 2 is not a fixed number of cycles, because the
 request and the acknowledge each cross between the two clocks. It is at least
-four ``clk_reg`` cycles (the port register and two synchronizer stages on the
+four ``clk_reg`` cycles, from the edge that first samples ``cfg_req`` high to
+the edge that raises ``cfg_ack`` (the port register and two synchronizer stages on the
 way back, with the core's own synchronizer and access in between), and longer by the core's clearing time
 for an access that meets a core reset. The master waits on the level of
 ``cfg_ack`` and sets no time-out shorter than that.

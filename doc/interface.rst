@@ -244,8 +244,10 @@ no register.
    * - ``BIST_FAIL_LO``, ``BIST_FAIL_HI``
      - 0x00000000
 
-An access is held while the core is in reset or clearing, so 0x0000013F is the
-first value that a read of ``STATUS`` can return after a core reset.
+An access is held while the core is in reset or in the clearing that follows
+a core reset, so 0x0000013F is the first value that a read of ``STATUS`` can
+return after a core reset. An access is served while BIST runs and during the
+clearing after BIST.
 
 Requests that meet
 ------------------
@@ -338,7 +340,8 @@ At the ports
    * - several waves of one engine completing in one cycle
      - One wave grant per cycle is offered on that engine's port, and the
        order is free. While ``gnt_ready`` is low the grants are held, and none
-       is lost.
+       is lost. Grants held for one engine's low ``gnt_ready`` delay no other
+       engine.
 
 Errors
 ~~~~~~
@@ -395,11 +398,13 @@ Resets, BIST and the register port
    * - a register access against a register-port reset
      - The valid/ready ports are not affected. The access is abandoned as
        the Bigeye-ROV specification, Resets, states, so an abandoned write
-       still takes effect. A ``cfg_req`` raised in the first ``clk_reg``
+       takes effect if the core had taken it, and not otherwise. A ``cfg_req`` raised in the first ``clk_reg``
        cycle after the reset is served with a fresh handshake, and a
        ``cfg_req`` held high across the reset counts as a new request.
    * - a BIST start request against traffic
-     - All readies fall together and stay low for 56 core cycles. Tickets and wave grants already in
+     - All readies fall together and stay low for 57 core cycles (57
+       consecutive core edges at which every ready is low), 56 of drain and
+       one for the check. Tickets and wave grants already in
        flight still leave on their ports. The start is refused unless every
        condition of the Bigeye-ROV specification, Memory BIST, holds, which
        in terms of traffic means that every quad accepted on quad ingress has

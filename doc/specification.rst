@@ -149,7 +149,9 @@ Quad ingress, ``qin_data`` (48 bits per engine):
    * - 4:0
      - wave slot, not used by the unit (the entry request carries it)
    * - 8:5
-     - coverage, bit ``j`` for pixel ``j`` of the quad
+     - coverage, bit ``j`` for pixel ``j`` of the quad. Coverage 0 is
+       allowed: the quad takes no ticket and counts as outstanding in its
+       slot until it is released.
    * - 12:9
      - position in the tile: ``[12:11]`` quadrant, ``[10:9]`` quad in the quadrant
    * - 29:13
@@ -214,7 +216,8 @@ Release, ``rel_data`` (32 bits per engine):
      - reserved
 
 Wave grant, ``gnt_data`` (12 bits per engine): ``[4:0]`` wave slot,
-``[11:5]`` reserved.
+``[11:5]`` reserved. An engine may reuse a wave slot once it has taken that
+slot's wave grant.
 
 Pixel numbering. A quadrant index ``q`` has ``q[0]`` for the x half (0 for
 columns 0 to 3) and ``q[1]`` for the y half. A quad index ``p`` in its quadrant
@@ -232,8 +235,9 @@ engine matches tickets to quads by tag.
 
 Every ticket is offered on ``tkt_valid`` exactly L = 48 core cycles after its
 quad was accepted on ``qin_`` (counted from the edge that takes the quad to the
-edge that raises ``tkt_valid``), and never earlier, provided ``tkt_ready`` was high in every cycle
-since the acceptance. Waiting for other engines' quads at a bank never makes a
+edge that raises ``tkt_valid``), and never earlier, provided ``tkt_ready`` was
+high at every edge after the one that took the quad, up to the one that raises
+``tkt_valid``. Waiting for other engines' quads at a bank never makes a
 ticket late, because L covers the longest such wait. The exceptions are:
 
 * a quad that parks in its bank;
@@ -350,9 +354,11 @@ and ignores writes.
    * - 0x004
      - ``STATUS``
      - R
-     - ``[5:0]`` bank idle; ``[8]`` core ready (every bank has finished
-       clearing and BIST is not running); ``[9]`` BIST running; ``[10]`` BIST
-       done; ``[11]`` BIST passed
+     - ``[5:0]`` bank idle, free from a BIST start request until the readies
+       rise again; ``[8]`` core ready (every bank has finished clearing and
+       BIST is not running); ``[9]`` BIST running, which rises when the start
+       is accepted, after the drain and the check; ``[10]`` BIST done;
+       ``[11]`` BIST passed
    * - 0x008
      - ``ERROR``
      - R/W1C
@@ -387,7 +393,9 @@ Resets
 ``rst_core_n`` and ``rst_reg_n`` are active low. Each is asserted
 asynchronously and released through a reset synchronizer of its own clock
 domain. Functional registers use the synchronizer's output as a synchronous
-reset.
+reset. The register port also sees ``rst_core_n`` through a synchronizer on
+``clk_reg``, and takes no acknowledge from the core until that copy has been
+released for two ``clk_reg`` edges.
 
 A core reset clears the banks, the crossbars, the ingress and the gather table.
 Every outstanding ticket and every accepted quad without a returned ticket is
@@ -419,6 +427,11 @@ Errors
 
 A bank drops a release or an entry request that names a slot whose valid bit
 is clear or that has no outstanding quad, and sets its bit in ``ERROR``. A
+read whose ``cfg_req`` rises at least 2 core cycles after the bank takes the
+request returns the bit set. Once the request is its engine's oldest of its
+kind for that bank, the bank takes it after at most five requests of the same
+kind from other engines, in cycles in which its ready for the engine is high. An entry request can wait longer while its engine's share of
+the bank's wait table is full, so no bound is given from the port. A
 dropped entry request frees the wait-table entry that it reserved. A
 count never falls below zero.
 
@@ -436,8 +449,9 @@ Memory BIST
 -----------
 
 Writing 1 to ``BIST_CTRL[0]`` requests a start. The top first lowers every
-``*_ready`` for 56 core cycles, which lets every accepted quad's ticket leave
-(L = 48) and every pipeline drain, and then checks that every bank's outstanding counts are zero, its wait
+``*_ready`` for 56 core cycles of drain, which lets every accepted quad's
+ticket leave (L = 48) and every pipeline drain, and then checks in the 57th
+that every bank's outstanding counts are zero, its wait
 table and park queues are empty, its pipelines are empty, the gather table is
 empty, every engine has no accepted quad without a returned ticket and an empty
 ticket store, and the crossbars are empty. If all hold, BIST runs. Otherwise
@@ -544,11 +558,14 @@ the spine.
    * - ``idle``
      - out
      - 1
-     - outstanding counts zero, wait table, park queues and pipelines empty
+     - outstanding counts zero, wait table, park queues and pipelines empty;
+       free from a BIST start request until the readies rise again
    * - ``ready``
      - out
      - 1
-     - clearing is done and BIST is not running
+     - clearing is done and BIST is not running. ``quad_ready``,
+       ``entry_ready`` and ``release_ready`` are low while ``ready`` is low.
+       ``ready`` rises 129 cycles after ``rst_core_n`` rises.
    * - ``error_release``, ``error_entry``
      - out
      - 1, 1
