@@ -147,21 +147,42 @@ the test plan.
      - high
      - Each engine's ticket store offers a ticket at exactly L after
        acceptance, with on-time tickets ahead of late ones; L is sized for
-       the worst crossbar wait.
-     - ``+test=latency`` (six engines to one bank in one cycle); latency
-       assertion on every ticket
+       the worst crossbar wait. Each crossbar queue offers its oldest entry
+       for every destination in every cycle, whatever the readies did, so a
+       destination's rotating select never passes over a waiting entry.
+     - ``+test=latency`` (six engines to one bank in one cycle);
+       ``+test=hot_bank`` (every engine at full rate, half of each wave to
+       one bank); latency assertion on every ticket
+   * - 7
+     - A core reset arrives after the core performed a register access and
+       before ``cfg_ack``. The acknowledge, cut short by the reset, still
+       reaches the register port, which takes read data that the reset has
+       cleared and ends the handshake, so the access is never performed
+       after the clearing.
+     - high
+     - The register port sees the core reset through its own synchronizer on
+       ``clk_reg`` and takes an acknowledge only if that copy was released
+       at that edge and the two before it. The request stays up and the core
+       performs the access again after its clearing.
+     - ``+test=reset_access`` (a core reset at every core cycle around the
+       perform of a ``STATUS`` read and of a BIST start)
+   * - 8
+     - Register accesses wait for the end of BIST, so ``STATUS[9]`` is never
+       read set and a second start runs a second BIST instead of being
+       refused. ``STATUS[8]`` reads set in the first cycles of BIST.
+     - medium
+     - An access waits only for the clearing after a core reset, and
+       ``STATUS[8]`` is clear while BIST runs.
+     - ``+test=bist_access`` (a read and a second start during BIST, and
+       reads around its start)
 
-Release 1.1
------------
+Requests that name no bank
+--------------------------
 
-Release 1.1 sets ``ERROR[17]`` for a release and ``ERROR[18]`` for an entry
-request whose bank field is 6 or 7. The change is made by a functional ECO
-on release 1.0.1's routed top, and its RTL, bench and specification rows are
-the patch in ``eco/``. The bench runs named below are those of the patched
-bench, where ``+test=no_bank`` runs the parts ``no_bank_ports``,
-``no_bank_writes``, ``no_bank_read``, ``no_bank_sweep``, ``no_bank_resets``
-and ``no_bank_traffic``, and ``+test=latency,interleave`` replaces the two
-runs of those names.
+``ERROR[17]`` is set by a release and ``ERROR[18]`` by an entry request whose
+bank field is 6 or 7. The bench run ``+test=no_bank`` runs the parts
+``no_bank_ports``, ``no_bank_writes``, ``no_bank_read``, ``no_bank_sweep``,
+``no_bank_resets`` and ``no_bank_traffic``.
 
 .. list-table::
    :header-rows: 1
@@ -179,8 +200,8 @@ runs of those names.
      - The set is written after the clear, so a bit set in the cycle of a
        write that clears it stays set, as for every ``ERROR`` bit.
      - the checker bound into ``rov_regs`` in every RTL run;
-       ``no_bank_sweep``; ``make eco-bench-checker-fails`` (clear-wins copy
-       caught)
+       ``no_bank_sweep``; ``make check-bench-checker-fails`` (clear-wins
+       copy caught)
    * - N2
      - A request naming bank 6 or 7 meets a BIST start or a core reset, and
        sets a bit after the reset or while BIST runs.
@@ -197,12 +218,13 @@ runs of those names.
      - Only the bank field is decoded; the reserved bits are not read.
      - ``no_bank_ports`` (with and without reserved bits)
    * - N4
-     - Release 1.0.1 reads no write data above bit 16, and its synthesis
-       removed the register port's write-data registers for bits 17 and 18,
-       so a write of 1 to the new bits would not reach the register block.
+     - Synthesis removes the register port's write-data registers for bits
+       that no register reads, so a write of 1 to ``ERROR[18:17]`` would not
+       reach the register block if nothing read those bits.
      - high
-     - The ECO adds write-data bits 17 and 18 in both stages of the register
-       port, as scan flops in the register clock's chain.
-     - ``no_bank_writes`` on the patched RTL and in sign-off's gate-level
-       runs of the ECO's netlist; equivalence of the ECO's final netlist
-       with the patched RTL; scan shift through the changed chain
+     - The W1C of ``ERROR[18:17]`` reads write-data bits 17 and 18, which
+       keeps both stages of the register port for them, as scan flops in
+       the register clock's chain.
+     - ``no_bank_writes`` on the RTL and in sign-off's gate-level runs;
+       equivalence of the final netlist with the RTL; scan shift through the
+       register clock's chain

@@ -352,40 +352,21 @@ straight from their pins, so that the tester controls them in capture cycles.
 ``scan_en`` selects shift and also enables every clock gate, and both clocks
 shift at 100 MHz, as the ``shift`` mode SDC states. The synchronizers' first
 stages are not in any chain. Each bank's four chains hold 1,262, 1,262,
-1,262 and 1,260 flops. The top's chains 24 to 26 hold 5,977 flops each on
-``clk_core`` and chain 27 holds 89 on ``clk_reg``, as the scan shift check
-measured on the routed netlists. Each scan flop passes its inverted output to
+1,262 and 1,260 flops. The top's chains 24 to 26 hold 5,946 flops each on
+``clk_core`` and chain 27 holds 95 on ``clk_reg``, as the layout's chain
+lists give them. Each scan flop passes its inverted output to
 the next, so a bit is inverted at every stage. The hand-off's chain lists give
 every chain's flops in order from ``scan_in`` to ``scan_out``.
 
-Release 1.1
------------
+Software of release 1.0.1
+-------------------------
 
-Release 1.1 changes the register block alone, by a functional ECO on release
-1.0.1's routed top. The six banks, the grid, the clock tree, the pins and every
-placed cell of release 1.0.1 are kept.
-
-``ERROR`` gains two bits, R/W1C like the others and cleared by the core reset
-alone:
-
-.. list-table::
-   :header-rows: 1
-
-   * - bit
-     - set by
-   * - ``ERROR[17]``
-     - a release whose bank field is 6 or 7, from any engine
-   * - ``ERROR[18]``
-     - an entry request whose bank field is 6 or 7, from any engine
-
-Such a request is still taken at its port and dropped. A read whose
-``cfg_req`` rises at least 2 core cycles after the transfer returns the bit
-set. Software that masked ``ERROR`` with 0x00013F3F should widen the mask to
-0x00073F3F.
-
-The ECO adds two flops to chain 24 and four to chain 27, which then hold
-5,979 and 93 flops. Chains 25 and 26 and the banks' chains are unchanged. The
-hand-off's chain lists of release 1.1 give the new order.
+``ERROR[17]`` and ``ERROR[18]`` are set by a release and by an entry request
+whose bank field is 6 or 7. Such a request is still taken at its port and
+dropped. Software that masked ``ERROR`` with 0x00013F3F, the bits of release
+1.0.1, should widen the mask to 0x00073F3F. Register accesses are served
+while BIST runs, so ``STATUS[9]`` can be read set and a second start during
+BIST is refused with ``ERROR[16]``.
 
 Memory BIST
 -----------

@@ -19,16 +19,16 @@ rov_top,bench_cycles,3208
 rov_top,bench_pixels_per_clock,24
 rov_top,bench_window_from_ns,604.372
 rov_top,bench_window_to_ns,2828.37
-rov_top,cell_area_um2,11904.5
+rov_top,cell_area_um2,13729.1
 rov_top,core_area_um2,25552.3
 rov_top,die_area_um2,98503.8
 rov_top,excepted_endpoints,332
 rov_top,exceptions,16
-rov_top,hold_slack_ns,0.008117
+rov_top,hold_slack_ns,0.009451
 rov_top,max_delays_ns,6.111
 rov_top,period_ns,1.111
 rov_top,power_mw,122.676
-rov_top,setup_slack_ns,0.046554
-rov_top,synth_cells,50915
+rov_top,setup_slack_ns,0.039216
+rov_top,synth_cells,58856
 rov_top,timed_endpoints,75512
-rov_top,wire_length_um,598012
+rov_top,wire_length_um,702312
