@@ -73,7 +73,8 @@ print ``BENCH FAIL``. ``scripts/run_bench.sh`` builds the bench with Verilator
 and runs every entry below. A comma-separated ``+test`` list runs its tests in
 turn in one simulation, each followed by the end-of-run checks. The
 ``latency`` and ``interleave`` tests share one run in this way, because the
-sign-off takes at most twelve runs.
+sign-off takes at most twelve runs. The sign-off's list holds the first twelve
+entries, and the last three are run by the script alone.
 
 Runs
 ----
@@ -192,6 +193,48 @@ Runs
    * - ``+test=no_bank``
      - Releases and entry requests whose bank field is 6 or 7, in the parts
        that the next section lists.
+   * - ``+test=hot_bank``
+     - Sustained load on one bank. For 4,000 cycles every engine offers a quad
+       in every cycle, with ``tkt_ready`` and ``gnt_ready`` high. Even waves
+       send their first four quads to bank 3 and odd waves their last four,
+       so every engine sends runs of eight quads to bank 3 and eight to the
+       other five banks, and bank 3 must take a quad in at least 85% of the
+       cycles after the first 200. Engines 4 and 5 keep their bank 3 quads on
+       one slot, which fills to 15 outstanding quads, and engine 5 moves that
+       slot to another tile every eight waves, so their quads park and their
+       heads retry. Every ticket that the model knows did not park must
+       arrive at exactly 48 cycles, and at least 4,000 tickets are checked
+       so.
+   * - ``+test=reset_access``
+     - A core reset against a register access. The reset falls 0 to 40 core
+       cycles after ``cfg_req`` rises and lasts four core cycles or 1.5 ns.
+       The access is a read of ``STATUS`` while a granted wave keeps bank 3
+       busy, or a write of 1 to ``BIST_CTRL[0]`` on the idle unit. An access
+       acknowledged before the reset falls must return the value from before
+       it (``STATUS`` 0x137). Any other must be acknowledged after the
+       clearing, at least 128 cycles after the reset ends and after the
+       readies rise where they rise before BIST, and a read must return
+       0x13F. The start must then run, with ``STATUS[9]`` seen and
+       ``ERROR[16]`` clear. At every fourth offset BIST is followed until it
+       passes, and at the others it is abandoned by another core reset. Each
+       sweep must reach both sides of the acknowledge. The parts
+       ``reset_access_read`` and ``reset_access_bist`` can also be run
+       alone, and pass alone only if they check a grant.
+   * - ``+test=bist_access``
+     - Register access while BIST runs. A read of ``STATUS`` 300 cycles into
+       BIST must return ``STATUS[9]`` set and ``STATUS[8]`` clear, and take at
+       most one register and one core period longer than a read of the idle
+       unit. A second start 300 cycles into BIST must set ``ERROR[16]`` while
+       ``STATUS[9]`` stays set, and the macros must see the reads and writes
+       of one BIST. In 16 more BIST runs, ``STATUS`` is read repeatedly until
+       a ``cfg_req`` rises 64 core cycles after the readies fall, and no read
+       may return ``STATUS[9]`` with ``STATUS[8]``. The first six runs reset
+       the register port once the readies have fallen, so that the first read
+       can follow them by 17 core cycles instead of 30. Because
+       ``cfg_req`` rises only at register clock edges, 4.5 core cycles apart,
+       the reads reach 11 of the offsets from 17 to 63. The parts
+       ``bist_access_read``, ``bist_access_start`` and ``bist_access_sweep``
+       can also be run alone, and pass alone only if they check a grant.
 
 Requests that name no bank
 --------------------------

@@ -26,6 +26,9 @@ runs=(
   "+test=random +seed=2"
   "+test=spread"
   "+test=no_bank"
+  "+test=hot_bank"
+  "+test=reset_access"
+  "+test=bist_access"
 )
 
 cd "$root" || exit 1

@@ -178,8 +178,15 @@ module rov_tb;
   bit cfg_req_seen = 0;
   bit cfg_ack_seen = 0;
 
+  realtime cfg_ack_rise_ns = 0.0;
+  longint ready_fall_cycle = -1;
+  realtime ready_fall_ns = 0.0;
+
   always @(posedge cfg_req)
     cfg_req_rise_ns = $realtime;
+
+  always @(posedge cfg_ack)
+    cfg_ack_rise_ns = $realtime;
 
   function automatic bit ready_any();
     return (qin_ready | ent_ready | rel_ready) != 0;
@@ -247,6 +254,10 @@ module rov_tb;
     end
 
     if (qin_ready == 0 && ent_ready == 0 && rel_ready == 0) begin
+      if (all_ready_low == 0) begin
+        ready_fall_cycle = cycle;
+        ready_fall_ns = $realtime;
+      end
       all_ready_low++;
     end else begin
       if (all_ready_low >= 100 && rst_core_n && !core_clearing) begin
@@ -2768,6 +2779,457 @@ module rov_tb;
     no_bank_traffic();
   endtask
 
+  // one bank under sustained load from every engine
+
+  localparam int HOT_BANK = 3;
+  localparam int HOT_CYCLES = 4000;
+
+  // Even waves send their first four quads to the hot bank and odd waves
+  // their last four, so each engine sends runs of eight quads to it and
+  // eight to the other five banks. Engines 4 and 5 keep their hot quads on
+  // one slot, which then reaches 15 outstanding quads, and engine 5 moves
+  // that slot to another tile every eight waves, so some quads park.
+  function automatic void hot_wave(int e, int w, ref int x [8], ref int y [8], ref int pos [8], ref int cov [8]);
+    bit single_slot;
+    int placed;
+    int other;
+
+    single_slot = e >= 4;
+    placed = 0;
+    other = 0;
+    for (int i = 0; i < 8; i++) begin
+      if ((i < 4) == (w % 2 == 0)) begin
+        tile_for(e, HOT_BANK, single_slot ? 0 : (w + placed) % 5, e == 5 ? (w / 8) % 2 : 0, x[i], y[i]);
+        pos[i] = 4 * ((w + placed) % 4) + (w / 4) % 4;
+        placed++;
+      end else begin
+        tile_for(e, (HOT_BANK + 1 + (w + other) % 5) % 6, 8 + w % 6, 0, x[i], y[i]);
+        pos[i] = w % 16;
+        other++;
+      end
+      cov[i] = 15;
+    end
+  endfunction
+
+  task automatic test_hot_bank();
+    int next_wave [ENGINES];
+    longint start;
+    longint exact_before;
+    longint late_before;
+    int taken;
+
+    exact_before = model.checked_exact;
+    late_before = model.checked_late;
+    for (int e = 0; e < ENGINES; e++)
+      next_wave[e] = 0;
+    track_edges.delete();
+    track_bank = HOT_BANK;
+    start = cycle;
+
+    while (cycle < start + HOT_CYCLES) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (engine[e].quad_queue.size() < 16 && engine[e].free_wave_slots() > 0) begin
+          int x [8];
+          int y [8];
+          int pos [8];
+          int cov [8];
+          rov_wave wave;
+          hot_wave(e, next_wave[e], x, y, pos, cov);
+          wave = engine[e].add_wave(x, y, pos, cov, cycle, cycle);
+          next_wave[e]++;
+        end
+      end
+      @(posedge clk_core);
+    end
+    track_bank = -1;
+    wait_idle(20000);
+
+    // the hot bank is the bottleneck once every engine is sending
+    taken = 0;
+    foreach (track_edges[i])
+      if (track_edges[i] > start + 200 && track_edges[i] <= start + HOT_CYCLES)
+        taken++;
+    $display("hot_bank: bank %0d took %0d quads in %0d cycles, %0d tickets checked exact, %0d late",
+             HOT_BANK, taken, HOT_CYCLES - 200, model.checked_exact - exact_before, model.checked_late - late_before);
+    for (int e = 0; e < ENGINES; e++)
+      $display("hot_bank: engine %0d sent %0d waves, its ready was low under a quad in %0d cycles",
+               e, next_wave[e], engine[e].quad_stalls);
+    if (taken < (HOT_CYCLES - 200) * 85 / 100)
+      fail($sformatf("bank %0d took only %0d quads in %0d cycles under load", HOT_BANK, taken, HOT_CYCLES - 200));
+    if (model.checked_exact - exact_before < HOT_CYCLES)
+      fail($sformatf("only %0d tickets checked at exact latency", model.checked_exact - exact_before));
+  endtask
+
+  // register access against a core reset
+
+  localparam int BUSY_BANK = 3;
+  localparam int RESET_OFFSETS = 40;
+  localparam realtime SHORT_PULSE_NS = 1.5;
+
+  // cfg_ack of the last access came after the clearing of the last core reset
+  function automatic bit acknowledged_after_clearing();
+    if (cfg_ack_cycle < core_reset_release + CLEARING_CYCLES)
+      return 0;
+    return core_clearing || cfg_ack_cycle > ready_rise_cycle;
+  endfunction
+
+  // The reset falls a given number of core edges after cfg_req rises. It
+  // lasts four core cycles, or 1.5 ns, a pulse that no register clock edge
+  // need see.
+  task automatic access_against_reset(bit start_bist, int offset, bit short_pulse,
+                                      output logic [31:0] data, output bit acknowledged_first);
+    realtime fall_ns;
+    fall_ns = 0.0;
+    data = '0;
+    fork
+      begin
+        if (start_bist)
+          reg_write(ADDR_BIST_CTRL, 32'h1);
+        else
+          reg_read(ADDR_STATUS, data);
+      end
+      begin
+        @(posedge cfg_req);
+        cycles(offset);
+        #(period_ns * 0.3);
+        fall_ns = $realtime;
+        apply_core_reset_start();
+        if (short_pulse) begin
+          #(SHORT_PULSE_NS);
+        end else begin
+          cycles(4);
+          #(period_ns * 0.3);
+        end
+        apply_core_reset_end();
+      end
+    join
+    acknowledged_first = cfg_ack_rise_ns < fall_ns;
+  endtask
+
+  function automatic string pulse_name(bit short_pulse);
+    return short_pulse ? "1.5 ns" : "4-cycle";
+  endfunction
+
+  task automatic read_against_reset(bit short_pulse, output int first_count);
+    int x [8];
+    int y [8];
+    int pos [8];
+    int cov [8];
+    logic [31:0] busy_status;
+
+    for (int i = 0; i < 8; i++) begin
+      tile_for(0, BUSY_BANK, i, 0, x[i], y[i]);
+      pos[i] = 0;
+      cov[i] = 15;
+    end
+    busy_status = 32'h0000_013f & ~(32'd1 << BUSY_BANK);
+    first_count = 0;
+
+    for (int offset = 0; offset <= RESET_OFFSETS; offset++) begin
+      rov_wave busy;
+      logic [31:0] data;
+      bit first;
+
+      // a granted wave keeps one bank busy
+      add_wave(0, x, y, pos, cov, cycle, busy);
+      busy.hold = 8'hff;
+      wait_granted(busy, 1000);
+
+      access_against_reset(1'b0, offset, short_pulse, data, first);
+      wait_core_ready(1000);
+      if (first) begin
+        first_count++;
+        if (data !== busy_status)
+          fail($sformatf("STATUS read acknowledged before a core reset %0d cycles after cfg_req (%s) returns %h, expected %h",
+                         offset, pulse_name(short_pulse), data, busy_status));
+      end else begin
+        if (!acknowledged_after_clearing())
+          fail($sformatf("STATUS read against a core reset %0d cycles after cfg_req (%s) acknowledged at cycle %0d, the reset rose at %0d and ready at %0d",
+                         offset, pulse_name(short_pulse), cfg_ack_cycle, core_reset_release, ready_rise_cycle));
+        if (data !== 32'h0000_013f)
+          fail($sformatf("STATUS read against a core reset %0d cycles after cfg_req (%s) returns %h, expected 0000013f",
+                         offset, pulse_name(short_pulse), data));
+      end
+    end
+  endtask
+
+  // A start that met the reset must run after the clearing. It is followed
+  // to its end at every fourth offset, and elsewhere abandoned by another
+  // core reset once STATUS shows it running.
+  task automatic start_against_reset(bit short_pulse, output int first_count);
+    first_count = 0;
+    for (int offset = 0; offset <= RESET_OFFSETS; offset++) begin
+      logic [31:0] data;
+      logic [31:0] status;
+      logic [31:0] error;
+      bit first;
+      bit running;
+      longint from;
+
+      access_against_reset(1'b1, offset, short_pulse, data, first);
+      if (first) begin
+        first_count++;
+        wait_core_ready(1000);
+        expect_reg(ADDR_STATUS, 32'h0000_0f3f, 32'h0000_013f,
+                   $sformatf("BIST started before a core reset %0d cycles after cfg_req (%s)", offset, pulse_name(short_pulse)));
+        continue;
+      end
+
+      if (!acknowledged_after_clearing())
+        fail($sformatf("BIST start against a core reset %0d cycles after cfg_req (%s) acknowledged at cycle %0d, the reset rose at %0d",
+                       offset, pulse_name(short_pulse), cfg_ack_cycle, core_reset_release));
+      running = 0;
+      status = '0;
+      error = '0;
+      from = cycle;
+      while (!status[10] && !error[16] && !(running && offset % 4 != 0) && cycle < from + 3000) begin
+        reg_read(ADDR_STATUS, status);
+        running |= status[9];
+        reg_read(ADDR_ERROR, error);
+      end
+      if (error[16])
+        fail($sformatf("BIST start against a core reset %0d cycles after cfg_req (%s) refused on an idle unit",
+                       offset, pulse_name(short_pulse)));
+      else if (!running)
+        fail($sformatf("BIST start against a core reset %0d cycles after cfg_req (%s) never seen running, STATUS %h ERROR %h",
+                       offset, pulse_name(short_pulse), status, error));
+      else if (offset % 4 == 0 && !(status[10] && status[11]))
+        fail($sformatf("BIST started after a core reset %0d cycles after cfg_req (%s) did not pass, STATUS %h",
+                       offset, pulse_name(short_pulse), status));
+
+      if (status[10]) begin
+        wait_core_ready(1000);
+        model.bist_clear(cycle);
+      end else begin
+        #(period_ns * 0.3);
+        apply_core_reset_start();
+        cycles(4);
+        #(period_ns * 0.3);
+        apply_core_reset_end();
+        wait_core_ready(1000);
+      end
+      expect_reg(ADDR_ERROR, ERROR_BITS, 32'h0, "error bits after a BIST start against a core reset");
+    end
+  endtask
+
+  // the sweep must reach both sides of the acknowledge
+  function automatic void report_sweep(string access, bit short_pulse, int first_count);
+    $display("reset_access: %s with a %s pulse acknowledged before the reset at %0d of %0d offsets",
+             access, pulse_name(short_pulse), first_count, RESET_OFFSETS + 1);
+    if (first_count == 0 || first_count > RESET_OFFSETS - 8)
+      fail($sformatf("the core reset sweep against a %s does not straddle the acknowledge", access));
+  endfunction
+
+  task automatic reset_access_read();
+    int first_count;
+    for (int short_pulse = 0; short_pulse < 2; short_pulse++) begin
+      read_against_reset(short_pulse, first_count);
+      report_sweep("STATUS read", short_pulse, first_count);
+    end
+  endtask
+
+  task automatic reset_access_bist();
+    int first_count;
+    for (int short_pulse = 0; short_pulse < 2; short_pulse++) begin
+      start_against_reset(short_pulse, first_count);
+      report_sweep("BIST start", short_pulse, first_count);
+    end
+  endtask
+
+  task automatic test_reset_access();
+    reset_access_read();
+    reset_access_bist();
+  endtask
+
+  // register access while BIST runs
+
+  localparam realtime REG_PERIOD_NS = 5.0;
+  localparam int START_OFFSETS = 64;
+
+  // cfg_req to cfg_ack of the last access, in register clock periods
+  function automatic real access_periods();
+    return (cfg_ack_rise_ns - cfg_req_rise_ns) / REG_PERIOD_NS;
+  endfunction
+
+  task automatic await_bist_done(string what);
+    logic [31:0] status;
+    longint from;
+    status = '0;
+    from = cycle;
+    while (!status[10]) begin
+      reg_read(ADDR_STATUS, status);
+      if (cycle > from + 3000) begin
+        fail($sformatf("%s: BIST not done after 3000 cycles, STATUS %h", what, status));
+        return;
+      end
+    end
+    if (!status[11])
+      fail($sformatf("%s: BIST failed, STATUS %h", what, status));
+    wait_core_ready(1000);
+    model.bist_clear(cycle);
+  endtask
+
+  // writes the start and checks that the readies fell after it
+  task automatic start_bist(string what);
+    longint requested;
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    requested = cfg_req_cycle;
+    if (ready_fall_cycle < requested || ready_any())
+      fail($sformatf("%s: the readies did not fall after the BIST start", what));
+  endtask
+
+  task automatic bist_access_read();
+    logic [31:0] data;
+    real idle_periods;
+    real busy_periods;
+
+    // each read waits until the port has recovered from the one before
+    idle_periods = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      repeat (8) @(posedge clk_reg);
+      reg_read(ADDR_STATUS, data);
+      if (access_periods() > idle_periods)
+        idle_periods = access_periods();
+    end
+
+    rov_macro_fault::start_count();
+    start_bist("read during BIST");
+    while (cycle < ready_fall_cycle + 300)
+      @(posedge clk_core);
+    if (all_ready_low < 300)
+      fail("a ready rose within 300 cycles of an accepted BIST start");
+    reg_read(ADDR_STATUS, data);
+    busy_periods = access_periods();
+    $display("bist_access: STATUS read in %0.2f register cycles with BIST running, at most %0.2f on the idle unit",
+             busy_periods, idle_periods);
+
+    // one register and one core period cover the phases of the two crossings
+    if (busy_periods > idle_periods + 1.0 + core_period_ns / REG_PERIOD_NS)
+      fail($sformatf("a STATUS read with BIST running took %0.2f register cycles, against %0.2f on the idle unit",
+                     busy_periods, idle_periods));
+    if (data[10:8] !== 3'b010)
+      fail($sformatf("a STATUS read 300 cycles into BIST returns %h", data));
+
+    await_bist_done("read during BIST");
+    rov_macro_fault::counting = 1'b0;
+    check_bist_operations();
+  endtask
+
+  task automatic bist_access_start();
+    logic [31:0] status;
+    logic [31:0] error;
+    longint from;
+
+    rov_macro_fault::start_count();
+    start_bist("second start during BIST");
+    while (cycle < ready_fall_cycle + 300)
+      @(posedge clk_core);
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+
+    // the refusal shows while the first BIST still runs
+    status = '0;
+    error = '0;
+    from = cycle;
+    while (!error[16] && !status[10] && cycle < from + 3000) begin
+      reg_read(ADDR_ERROR, error);
+      reg_read(ADDR_STATUS, status);
+    end
+    if (!error[16])
+      fail($sformatf("a BIST start while BIST runs was not refused, ERROR %h STATUS %h", error, status));
+    else if (status[10:9] !== 2'b01)
+      fail($sformatf("BIST did not go on after a refused start, STATUS %h", status));
+
+    // a second or longer March would access the macros more often
+    await_bist_done("second start during BIST");
+    rov_macro_fault::counting = 1'b0;
+    check_bist_operations();
+    expect_bist_refused = 1;
+    expect_reg(ADDR_ERROR, ERROR_BITS, expected_error(), "after a start refused during BIST");
+    clear_error(32'h0001_0000);
+  endtask
+
+  // STATUS reads around the start of BIST. The first trials reset the
+  // register port once the core has taken the start, because a full
+  // handshake keeps the first read about 30 core cycles away from it. Later
+  // trials complete the handshake and then wait up to nine register cycles.
+  // Reads follow each other until one cfg_req rises 64 core cycles after the
+  // readies fell.
+  task automatic bist_access_sweep();
+    bit covered [START_OFFSETS];
+    int reads;
+    int running_reads;
+    int first_offset [2];
+    int count;
+
+    for (int k = 0; k < START_OFFSETS; k++)
+      covered[k] = 0;
+    reads = 0;
+    running_reads = 0;
+    first_offset = '{START_OFFSETS, START_OFFSETS};
+
+    for (int trial = 0; trial < 16; trial++) begin
+      logic [31:0] data;
+      int offset;
+      longint fell_before;
+
+      fell_before = ready_fall_cycle;
+      if (trial < 6) begin
+        u_cfg.begin_access(1'b1, ADDR_BIST_CTRL, 32'h1);
+        for (int guard = 0; guard < 200 && ready_fall_cycle == fell_before; guard++)
+          @(posedge clk_core);
+        if (ready_fall_cycle == fell_before)
+          fail("the readies did not fall after a BIST start");
+        @(posedge clk_reg);
+        #1.3;
+        rst_reg_n = 1'b0;
+        @(posedge clk_reg);
+        #1.1;
+        rst_reg_n = 1'b1;
+        repeat (trial) @(posedge clk_reg);
+      end else begin
+        start_bist("reads around the BIST start");
+        repeat (trial - 6) @(posedge clk_reg);
+      end
+
+      do begin
+        reg_read(ADDR_STATUS, data);
+        offset = int'($floor((cfg_req_rise_ns - ready_fall_ns) / core_period_ns));
+        if (offset >= 0 && offset < START_OFFSETS) begin
+          covered[offset] = 1;
+          if (offset < first_offset[trial < 6])
+            first_offset[trial < 6] = offset;
+        end
+        reads++;
+        if (data[9])
+          running_reads++;
+        if (data[9] && data[8])
+          fail($sformatf("STATUS read with cfg_req %0d core cycles after the readies fell for BIST returns %h", offset, data));
+      end while (offset < START_OFFSETS);
+
+      await_bist_done("reads around the BIST start");
+    end
+
+    count = 0;
+    for (int k = 0; k < START_OFFSETS; k++)
+      count += covered[k];
+    $display("bist_access: %0d STATUS reads around the BIST start, %0d with BIST running, cfg_req at %0d offsets up to %0d core cycles, first at %0d after a port reset and %0d after a full handshake",
+             reads, running_reads, count, START_OFFSETS - 1, first_offset[1], first_offset[0]);
+    if (running_reads == 0)
+      fail("no STATUS read around the BIST start saw BIST running");
+  endtask
+
+  task automatic test_bist_access();
+    rov_wave wave;
+
+    bist_access_read();
+    bist_access_start();
+    bist_access_sweep();
+
+    // traffic resumes after the last BIST
+    simple_wave(0, 0, 7, 0, 0, cycle, wave);
+    wait_granted(wave, 1000);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2789,6 +3251,14 @@ module rov_tb;
       "no_bank_sweep": no_bank_sweep();
       "no_bank_resets": no_bank_resets();
       "no_bank_traffic": no_bank_traffic();
+      "hot_bank": test_hot_bank();
+      "reset_access": test_reset_access();
+      "reset_access_read": reset_access_read();
+      "reset_access_bist": reset_access_bist();
+      "bist_access": test_bist_access();
+      "bist_access_read": bist_access_read();
+      "bist_access_start": bist_access_start();
+      "bist_access_sweep": bist_access_sweep();
       default: fail({"unknown test ", name});
     endcase
   endtask
