@@ -71,8 +71,8 @@
       "+test=latency,interleave",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=spread",
-      "+test=no_bank"
+      "+test=spread,hot_bank,bist_access",
+      "+test=no_bank,reset_access"
     ],
     "seconds": 40
   },

@@ -73,8 +73,9 @@ print ``BENCH FAIL``. ``scripts/run_bench.sh`` builds the bench with Verilator
 and runs every entry below. A comma-separated ``+test`` list runs its tests in
 turn in one simulation, each followed by the end-of-run checks. The
 ``latency`` and ``interleave`` tests share one run in this way, because the
-sign-off takes at most twelve runs. The sign-off's list holds the first twelve
-entries, and the last three are run by the script alone.
+sign-off takes at most twelve runs. For the same reason the sign-off's list
+runs ``hot_bank`` and ``bist_access`` after ``spread``, and ``reset_access``
+after ``no_bank``, in one simulation each.
 
 Runs
 ----
