@@ -96,7 +96,10 @@ with the top's registers, which the clock reaches 433 ps after the block's pin
 at SS and 250 ps after it at FF. The table gives the clock latency of each
 register as sign-off's timing runs R5 (top) and R4 (bank) read it, from
 extracted parasitics with the specification's drive on the clock pin, as the
-mean over the registers with the range in parentheses.
+mean over the registers with the range in parentheses. The top's rows are
+those of release 1.0.1's layout. Release 1.2's top has its own clock tree,
+built to the same skew bound, and its latencies have not yet been read by a
+finished sign-off run.
 
 .. list-table::
    :header-rows: 1

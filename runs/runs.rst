@@ -438,3 +438,43 @@ overflow, DRC the router's violations after detailed routing.
      - 0
      - 98,504 um2 die
      - ``X1.rst``
+   * - T8
+     - rov_top
+     - release 1.2's layout from the mended RTL, ECO stage; size, placement, routing and slack recorded
+     - +35.5 ps
+     - 0
+     - +10.1 ps
+     - 227 tracks over adjusted capacity, all with free tracks
+     - 0
+     - 13,729 um2 cells
+     - ``T8.rst``
+   * - R12
+     - rov_bank
+     - sign-off, release, release 1.2: PASS
+     - +27.3 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0
+     - 11,317 um2 die
+     - ``R12.rst``
+   * - R13
+     - rov_top
+     - sign-off, release, release 1.2: every check but record and the audit passed
+     - +30.2 ps (ECO stage)
+     - 0
+     - +10.1 ps (ECO stage)
+     - 0
+     - 0
+     - 98,504 um2 die
+     - ``R12.rst``
+   * - R14
+     - rov_top
+     - power, IR, levels and record with R12 in place: all pass
+     -
+     -
+     -
+     -
+     -
+     - 123.4 mW unit power
+     - ``R12.rst``

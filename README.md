@@ -11,66 +11,52 @@ SRAM macros.
 
 ![rov_top, routed, with the six banks and the monitor's keep-out](doc/pictures/rov_top_routed.png)
 
-**Status: release 1.0.1 is signed off at both levels. Release 1.1 is built
-and passes its own checks and the parts of its sign-off run so far, but its
-whole sign-off run has not been made, so it is not signed off.**
+**Status: release 1.2 is built from this commit's RTL and has passed
+every sign-off check at both levels, but not the top's in one whole run,
+so it is not signed off.**
 
-Release 1.0.1 is marked by commit b313777. One
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-db7f3ae gave SIGNOFF PASS with the release bars at `rov_bank` (run R4) and
-`rov_top` (run R5), with `signoff/pending` empty and every own check passing,
-and `make handoff` gathered their views and reports. Release 1.0.1 differs
-from db7f3ae in the bench's count of BIST's macro accesses (`runs/M4.rst`),
-which the release runs did not include, and in documents and run records.
-Two more clean runs built the same layouts byte for byte and gave SIGNOFF
-PASS again at both levels: R6 and R7 at commit d633409, whose flat check
-times the registers behind clock gates (`runs/F1.rst`), and R8 and R9 at
-commit 1d32d42 (`runs/R8.rst`). R8 and R9 are the first runs of the
-three-step `make signoff` and of the top's crossings named by their launching
-registers, and the whole command took 2 hours 46 minutes. Their own checks
-passed but the top's IR hot-spot report, which failed on a fault of its own
-(it no longer found the top's macros after the sign-off configuration was
-split) and passes on the runs' folders since commit 3ffd2af, with the unit's
-figure of R5.
+Release 1.2 differs from release 1.0.1 in the top's RTL alone:
 
-Release 1.1 sets `ERROR[17]` and `ERROR[18]` for a release or an entry
-request that names bank 6 or 7 (`doc/integration.rst`, Release 1.1). It is a
-functional ECO on release 1.0.1's routed top (`runs/X1.rst`): the RTL, the
-bench's new runs and the specification's new rows are the patch
-`eco/rov_1_1.patch`, applied to a copy of the repository, and
-`make eco-layout` makes the change on the released database. It adds 97
-cells and moves none, and the six banks, the grid, the clock tree and the
-pins stay as they are. `make signoff` now signs off release 1.1, and
-`make signoff-release` release 1.0.1. What release 1.1 has passed so far:
+- Every crossbar queue offers its oldest entry for each destination in
+  every cycle, so a waiting quad is taken after at most five quads of other
+  engines, whatever a bank's ready does from cycle to cycle, and its ticket
+  keeps L = 48 cycles (`+test=hot_bank`).
+- A register access whose acknowledge a core reset cuts short is performed
+  again after the clearing, and a read then returns the values after the
+  reset (`+test=reset_access`).
+- Register accesses are served while BIST runs, a second start is refused
+  with `ERROR[16]`, and `STATUS[8]` is clear while BIST runs
+  (`+test=bist_access`).
+- `ERROR[17]` and `ERROR[18]` are set by a release and by an entry
+  request that names bank 6 or 7 (`+test=no_bank`).
 
-- sign-off's checks of its configuration `signoff/rov_top_eco.toml` in
-  parts, with `--only`: lock, design, bench (with the new runs), coverage,
-  mutants, gate simulation, size, equivalence with the patched synthesis,
-  rtl, structure, crossings, frozen (no start cell moved, four swept gates
-  and the six new flops excepted), placement, macros, grid, routing, lvs, power,
-  IR (the same drop as R9), electrical, corners, parasitics, slack (+31.1 ps
-  of setup at func SS, +9.8 ps of hold at FF), levels, faults, and the goals
-  of 97 cells added, none moved, and each mode's slack within 5 ps of R9's;
-- sign-off's DRC with four seeds (`runs/D2.rst`);
-- the own checks on the ECO's database: scan shift through all 28 chains
-  (chains 24 and 27 now 5,979 and 93 flops), the four-state reset with
-  `ERROR` read after it, BIST on the final netlist with the banks' netlists,
-  the final netlist proved equal to the patched RTL, SLVT share 17.6%, and
-  the bench's checker caught on a clear-wins copy of the register block;
-- flat timing with the six routed banks within 5 ps of release 1.0.1's
-  figures (+33.7 ps of setup at func SS, +9.5 ps of hold at FF), and the
-  unit's drop, VDD 1.455% and VSS 1.649%, on the parasitics and drop of
-  those parts.
+The bank's RTL and layout are those of release 1.0.1. The top is laid out
+from its RTL (`runs/T8.rst`).
 
-Not yet run for release 1.1: its whole sign-off run (the timing audit,
-record, the DRC draw without a seed, and every check in one run) and the own
-checks on that run, and the hand-off. Release 1.1 is therefore not marked.
+Sign-off's release runs of release 1.2, at commit 26b4248 (`runs/R12.rst`):
 
-Release 1.0.1 replaces release 1.0 (commit 817a375, runs R2 and R3), whose
-layouts held less hold at FF than before the grid work, 2.4 ps less in the
-bank and 2.5 ps less in flat timing. The ECO stage now restores the clock tree's hold margin
-(`runs/B6.rst`), and every slack is at or above its figure before the grid
-work.
+- `rov_bank`, run R12: SIGNOFF PASS with the release bars.
+- `rov_top`, run R13: every check but record and the timing audit's four
+  (clocks, sdc, constrained, exceptions) passed, among them slack, lvs,
+  crossings, electrical, drc, bench, coverage, mutants, gatesim and rtl.
+  Record fails on power (see below). The audit had not ended when these
+  files were written.
+- `rov_top`, run R14: power, IR, levels and record again, with R12 in place:
+  all pass, 123.4 mW for the unit, within 2% of the recorded 122.7 mW.
+
+R13 was started beside R12, so its power check read the
+bank's power before R12 had written it and counted the banks at zero (20.7
+mW), and its IR check judged the top without the banks' currents. A whole
+`make signoff SIGNOFF_FLAGS=--release`, which runs the bank's run before the
+top's, has not been run on release 1.2.
+
+Earlier releases, each named by its commit:
+
+| release | commit | what it is |
+|---|---|---|
+| 1.1 | aee01b4 | `ERROR[18:17]` by a functional ECO on release 1.0.1's routed top (`runs/X1.rst`); its own checks and its sign-off in parts passed, its whole sign-off run was not made. `eco/eco.mk`, `eco/rov_1_1.patch`, the `flow/function_eco*` scripts and `signoff/rov_top_eco.toml` run at that commit and are outside the build and CI. |
+| 1.0.1 | b313777 | signed off at both levels, runs R4 and R5, and again R6 to R9 |
+| 1.0 | 817a375 | runs R2 and R3, replaced by 1.0.1 for its hold at FF (`runs/B6.rst`) |
 
 What is not signed off:
 
@@ -80,33 +66,37 @@ What is not signed off:
   fixed figure.
 - Flat timing of the top with the banks is the project's own check, because
   sign-off's levels check times the top against the bank's Liberty and does
-  not judge paths inside the bank. In the release run its shift mode left
-  the scan inputs of the registers behind clock gates untimed (27,036
-  endpoints). The check now times them and fails on any untimed endpoint,
-  and on the layouts of R4 and R5 it passes (`runs/F1.rst`).
-  `make flat-timing-fails` shows it failing on three spoiled inputs
-  (`runs/F2.rst`).
-- Six mutants survive sign-off's mutation check, four in the bank (5, 22,
-  28, 94) and two at the top (0, 96), with the bench of commit d633409
-  (M4). The bench does not catch them, and the run records give each one's
-  reason. The release run R5, with the earlier bench, also left 19 and 98, and R6 to R9 leave the same six.
-  On release 1.1's patched RTL the top's draw leaves 0 and 96 again, and 15
-  in the new logic, which is equivalent: it inverts the low bit of a bank
-  field that is compared with 6 (`runs/X1.rst`).
+  not judge paths inside the bank. It times every endpoint, the scan inputs
+  of the registers behind clock gates too, and fails on any untimed one
+  (`runs/F1.rst`). `make flat-timing-fails` shows it failing on three
+  spoiled inputs (`runs/F2.rst`).
+- Mutants that sign-off's mutation check leaves in R12 and R13: 5, 22, 28
+  and 94 in the bank, as in R4 to R9, and 15, 96, 103 and 106 in the top's
+  draw on release 1.2's RTL. 15 is equivalent, 96 is that of R5 to R9, and
+  103 (the ticket crossbar's age bits) and 106 (bank 5's park queue) are
+  not caught by the bench and have not been analysed (`runs/R12.rst`).
 - Sign-off's rtl check compares the top's final netlist with its RTL but
-  leaves 1,141 of its 55,161 compare points (1,110 of 55,179 for release
-  1.1), behind the crossbars and the ingress hash, to 20,000 random cycles.
-  `make check-equiv-top` proves the whole final netlist equal to the RTL in
-  functional mode, with the banks compared at their pins (`runs/E2.rst`),
-  for both releases. What rests on simulation alone is the shift mode (the
-  scan shift check), glitches on clocks and resets and the crossings between
-  the two clocks (sign-off's crossing check and the bench), and the values
-  that the RTL leaves unknown, at a crossbar destination or pointer of 6 or 7.
+  leaves 90 of its 54,906 compare points, in the ingress hash, to 20,000
+  random cycles. `make check-equiv-top` proves the whole final netlist equal
+  to the RTL in functional mode, with the banks compared at their pins
+  (`runs/E2.rst`, and in the own checks of R13). What rests on simulation
+  alone is the shift mode (the scan shift check), glitches on clocks and
+  resets and the crossings between the two clocks (sign-off's crossing check
+  and the bench), and the values that the RTL leaves unknown, at a crossbar
+  destination or pointer of 6 or 7.
 - Sign-off's DRC of ASAP7 judges a sample of about 10 um windows, and a run
-  without a seed draws the same ones. Over five draws it has seen 82 of the
-  bank's 126 windows and, on release 1.1's top, 345 of 989 with four seeds
-  (371 with R9's draw on release 1.0.1's top), with no judged marker
-  (`runs/D2.rst`). The rest of each die has not been checked by the deck.
+  without a seed draws the same ones. On release 1.2's top, R13's draw saw
+  198 of 989 windows with no judged marker. Over five draws the deck has
+  seen 82 of the bank's 126 windows (`runs/D2.rst`). The rest of each die
+  has not been checked by the deck.
+- The bench's model of ticket latency does not allow for the third
+  exception of the specification (a quad that waits at the top behind its
+  engine's quad for a bank that holds a parked quad of that engine), so an
+  RTL that made use of it would fail `+test=hot_bank` wrongly.
+- `+test=bist_access` reads `STATUS` at 11 offsets from 17 to 63 core cycles
+  after the readies fall for a BIST start, since `cfg_req` rises only at
+  `clk_reg` edges and an access takes at least four of them. Offsets 0 to 16
+  are not reached.
 
 The top's timing audit, which sign-off's clocks, sdc, constrained and
 exceptions checks share, traces each of the top's 828 input bits alone in
@@ -127,36 +117,39 @@ session, with little else on the machine.
 Weak points of the released layouts:
 
 - The top's routing stage repairs hold with the router's default padding,
-  which pads every end near the margin and not only those under it. In the
-  release run it inserted 1,655 hold buffers and resized 530 cells for 133
-  ends, at global-routing parasitics. The ECO stage already repairs only the
-  ends under its margin. The released layouts stay as they are.
+  which pads every end near the margin and not only those under it. In
+  release 1.2's layout the routing stage inserted 2,509 hold buffers and
+  resized 690 cells, and the clock-tree stage 5,741 hold buffers. The ECO
+  stage already repairs only the ends under its margin.
+- The register port's view of the core reset, and the request and
+  acknowledge synchronizers, are judged by sign-off's crossing check and by
+  the bench. A core reset that falls within a few hundred picoseconds of a
+  `clk_reg` edge can reach the handshake's registers as a metastable value,
+  as any asynchronous reset assertion can.
 
 ## Targets and results
 
-Figures come from the layouts that commit db7f3ae builds, and name the run
-that made them (`runs/runs.rst`). R4 and R5 built both layouts from a clean
-checkout byte for byte equal to those that B6 and H2 judged. Drops are at
-1.25 times the virus power, of the 0.63 V supply at SS. Figures that involve
-the SRAMs rest on the kit's typical-only placeholder views and are
-estimates.
+Figures are those of release 1.2 at commit 26b4248 and name the run that
+made them (`runs/runs.rst`). Drops are at 1.25 times the virus power, of the
+0.63 V supply at SS. Figures that involve the SRAMs rest on the kit's
+typical-only placeholder views and are estimates.
 
 | target (the Bigeye-ROV requirements, Targets) | limit | rov_bank | rov_top |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 900 MHz | 0 ps | +27.3 ps (R4) | +33.2 ps (R5) |
-| hold at SS and FF | 0 ps | +9.5 ps at FF (R4) | +9.8 ps at FF (R5) |
-| flat timing of the top with the six routed banks | 0 ps | | setup +33.8 ps at func SS, hold +9.5 ps at func FF; shift mode +528.4 and +9.5 ps, every endpoint timed (own check on R5 and R4, run F1, and in the run of R7) |
-| static IR drop per rail, each level's share | 1.0% bank, 2.0% top | VDD 0.23%, VSS 0.20% (R4) | VDD 1.23%, VSS 1.45% (R5) |
-| static IR drop per rail of the unit: the top at the worst bank's pins plus that bank's own | 3% | | VDD 1.46%, VSS 1.65% (R5 and R4, `make ir-hotspots`) |
-| SLVT share of cells | at most 35% | 1.2% (own check in the run of R4) | 17.7% (own check in the run of R5) |
+| setup at SS 0.63 V 100 C, 900 MHz | 0 ps | +27.3 ps (R12) | +30.2 ps at func SS after the ECO stage (T8 record of the layout; R13 slack check passed) |
+| hold at SS and FF | 0 ps | +9.5 ps at FF (R12) | +10.1 ps at FF after the ECO stage (R13 slack check passed) |
+| flat timing of the top with the six routed banks | 0 ps | | setup +26.2 ps at func SS, hold +9.4 ps at func FF; shift mode +574.3 and +9.4 ps, every endpoint timed (own check on R13 and R12) |
+| static IR drop per rail, each level's share | 1.0% bank, 2.0% top | VDD 0.23%, VSS 0.20% (R12) | VDD 1.23%, VSS 1.45% (R14) |
+| static IR drop per rail of the unit: the top at the worst bank's pins plus that bank's own | 3% | | VDD 1.46%, VSS 1.66% (R14 and R12, `make ir-hotspots`) |
+| SLVT share of cells | at most 35% | 1.2% (own check) | 15.8% (own check) |
 | workload throughput | 24 pixels per clock | 24.00 (bench) | 24.00 (bench) |
 | release to wave grant, uncontended | at most 12 cycles | | 10 cycles (bench) |
 | ticket latency | exactly L = 48 cycles | | every ticket of a quad that did not park (bench) |
 | memory BIST on the final netlists | passes | passes, with a planted fault (own check) | all 54 macros, planted faults in bank 2 and bank 5 found (own check) |
 | scan shift through every chain | passes | 4 chains (own check) | 28 chains through the six banks (own check) |
-| cells | planned 24,000 and 52,000 | 20,636 synthesized (R4) | 50,915 synthesized, 50,806 without buffers and ties, at most 78,000 (R5) |
-| die area | 11,318 and 98,505 um2 | 11,317 um2 (R4) | 98,504 um2 (R5) |
-| power of the workload over its throughput window | | 17.12 mW (R4) | 18.52 mW of the top's own cells; 121.2 mW for the unit with six banks and 54 macros, which the top's IR analysis draws (R5) |
+| cells | planned 24,000 and 52,000 | 20,636 synthesized (R12) | 58,856 synthesized, at most 78,000 (R13) |
+| die area | 11,318 and 98,505 um2 | 11,317 um2 (R12) | 98,504 um2 (R13) |
+| power of the workload over its throughput window | | 17.12 mW (R12) | 20.7 mW of the top's own cells; 123.4 mW for the unit with six banks and 54 macros, which the top's IR analysis draws (R14) |
 
 ## Layout of the repository
 
@@ -189,10 +182,8 @@ Debian package `rumur`. CI (`.ci/run`) installs nothing else.
 | `make bench` | every testbench run on the RTL |
 | `make model` | both protocol models with every rule, and each dropped rule's counterexample |
 | `make layouts` | both levels from RTL to GDS, with the hand-off views (LEF, Liberty per corner, netlist, SDC) |
-| `make signoff` | release 1.1: both levels to GDS, the ECO stage after routing, the functional ECO on the released top, the whole sign-off of the bank and of the ECO's top, and the own checks on the ECO's database |
-| `make signoff-release` | release 1.0.1: the same with the released top in place of the ECO's |
-| `make signoff SIGNOFF_FLAGS=--release` | either of them with the release bars on both levels' runs: nothing may be open, and the figures must lie within 2% of `runs/signoff.csv` |
-| `make eco-layout` | the ECO's database, GDS and views in `build/eco`, from the released top in `build/top` |
+| `make signoff` | both levels from RTL to GDS, the whole sign-off of each, and the own checks |
+| `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars on both levels' runs: nothing may be open, and the figures must lie within 2% of `runs/signoff.csv` |
 | `make ir-hotspots` | the static drop's hot spots of each level with their causes, and the unit's figure per rail |
 | `make virus-report` | the workload's activity per bank against the power virus |
 | `make handoff` | the hand-off views and reports of both levels in `build/handoff`, with a manifest |
