@@ -30,7 +30,9 @@ setup at func SS and +10.1 ps of hold at FF after the ECO stage, against
    SIGNOFF PASS rov_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 R13 passed every check but record and the timing audit's four (clocks, sdc,
-constrained, exceptions), which had not ended when this record was written:
+constrained, exceptions). R13 was stopped after 3 hours 54 minutes, with the
+audit through shift mode and at 704 of 998 ports in functional mode, so
+those four checks have not judged release 1.2's top:
 
 .. code-block:: text
 

@@ -460,7 +460,7 @@ overflow, DRC the router's violations after detailed routing.
      - ``R12.rst``
    * - R13
      - rov_top
-     - sign-off, release, release 1.2: every check but record and the audit passed
+     - sign-off, release, release 1.2: every check but record and the audit passed; stopped in the audit
      - +30.2 ps (ECO stage)
      - 0
      - +10.1 ps (ECO stage)

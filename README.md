@@ -11,9 +11,10 @@ SRAM macros.
 
 ![rov_top, routed, with the six banks and the monitor's keep-out](doc/pictures/rov_top_routed.png)
 
-**Status: release 1.2 is built from this commit's RTL and has passed
-every sign-off check at both levels, but not the top's in one whole run,
-so it is not signed off.**
+**Status: release 1.2 is built from this commit's RTL. The bank passed its
+whole release run. The top passed every check but its timing audit's four
+(clocks, sdc, constrained, exceptions), which did not finish, and it has not
+passed in one whole run. Release 1.2 is therefore not signed off.**
 
 Release 1.2 differs from release 1.0.1 in the top's RTL alone:
 
@@ -39,8 +40,9 @@ Sign-off's release runs of release 1.2, at commit 26b4248 (`runs/R12.rst`):
 - `rov_top`, run R13: every check but record and the timing audit's four
   (clocks, sdc, constrained, exceptions) passed, among them slack, lvs,
   crossings, electrical, drc, bench, coverage, mutants, gatesim and rtl.
-  Record fails on power (see below). The audit had not ended when these
-  files were written.
+  Record would fail on power (see below). The run was stopped after 3
+  hours 54 minutes, with the audit through shift mode and at 704 of 998
+  ports in functional mode.
 - `rov_top`, run R14: power, IR, levels and record again, with R12 in place:
   all pass, 123.4 mW for the unit, within 2% of the recorded 122.7 mW.
 
