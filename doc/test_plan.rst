@@ -186,10 +186,20 @@ Runs
        granted once ``gnt_ready`` rises. In every bank and quadrant, 32 entry
        requests and 32 releases want one lane at once, and at least 16
        releases must be taken while the entries go in, since the two take
-       turns. In eight rounds, each engine in turn parks four quads in every bank and frees
-       them together while the other engines stream quads over all banks, so
-       that the ticket queue of every bank fills. Last, three tiles in turn
-       take every slot of every engine in every bank, each after the previous
+       turns. In eight rounds, each engine in turn sends four quads of a new
+       tile to a held slot in every bank and frees them together while the
+       other engines stream quads over all banks. Then, in 24 rounds, two
+       neighbouring engines or three engines two apart each hold a quad in
+       every bank, park two quads of another tile behind it in every bank,
+       sent back to back so that two park-queue entries of each engine fill,
+       and release the holders together or two cycles apart, so that every
+       bank returns tickets for several engines at once and every engine's
+       output is offered tickets by all six banks. No parked quad may return
+       its ticket before its holder's release. Then for 3,000 cycles every
+       engine offers a quad in every cycle, each to a bank and slot drawn at
+       random, and every ticket that the model knows did not park must
+       arrive at exactly 48. Last, three tiles in turn take
+       every slot of every engine in every bank, each after the previous
        tile's last release.
    * - ``+test=no_bank``
      - Releases and entry requests whose bank field is 6 or 7, in the parts

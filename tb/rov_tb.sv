@@ -2118,9 +2118,8 @@ module rov_tb;
     end
   endtask
 
-  // one engine parks quads in every bank and then frees them together, so
-  // that every bank returns a burst of tickets to it while the ticket queues
-  // are loaded by the other engines
+  // one engine sends quads to a held slot in every bank and then frees them
+  // together, while the other engines stream quads over all banks
   task automatic spread_tickets();
     for (int target = 0; target < ENGINES; target++) begin
       background_on = 1;
@@ -2172,11 +2171,176 @@ module rov_tb;
     end
   endtask
 
+  // Two or three engines park two quads each in every bank, back to back, so
+  // that the second passes the bank's select before the first parks and two
+  // park-queue entries of each engine fill in every bank. All their holders
+  // are then released together, so that every bank returns its parked
+  // quads' tickets for those engines at once: each engine's output is
+  // offered tickets by all six banks, and each bank's ticket queue fills
+  // with tickets for several busy outputs and must drain each engine's in
+  // order. The engines are each pair of neighbours, then each triple two
+  // apart, and each group runs twice, with its engines' releases sent
+  // together and then two cycles apart.
+  task automatic spread_queues();
+    localparam int HELD_SLOT = 20;
+    for (int g = 0; g < 24; g++) begin
+      int senders;
+      int t [3];
+      int stagger;
+      rov_wave holder [3];
+      rov_wave parked [3][2];
+      longint start;
+
+      senders = g < 12 ? 2 : 3;
+      stagger = (g % 2) * 2;
+      for (int p = 0; p < 3; p++)
+        t[p] = (g / 2 + p * (senders == 2 ? 1 : 2)) % ENGINES;
+
+      for (int p = 0; p < senders; p++) begin
+        int x [8];
+        int y [8];
+        int pos [8];
+        int cov [8];
+        for (int i = 0; i < 8; i++) begin
+          if (i < 6)
+            tile_for(t[p], i, HELD_SLOT, g % 2, x[i], y[i]);
+          else
+            tile_for(t[p], i - 6, 17, 0, x[i], y[i]);
+          pos[i] = g % 16;
+          cov[i] = 15;
+        end
+        add_wave(t[p], x, y, pos, cov, cycle, holder[p]);
+        holder[p].hold = 8'h3f;
+      end
+      for (int p = 0; p < senders; p++)
+        wait_granted(holder[p], 1000);
+
+      // four quads on free slots, then two quads of the other tile on the
+      // held slot of each bank
+      for (int p = 0; p < senders; p++) begin
+        for (int w = 0; w < 2; w++) begin
+          int x [8];
+          int y [8];
+          int pos [8];
+          int cov [8];
+          for (int i = 0; i < 8; i++) begin
+            int n;
+            n = 8 * w + i - 4;
+            if (n < 0) begin
+              tile_for(t[p], i + 2, 18, 0, x[i], y[i]);
+              pos[i] = g % 16;
+            end else begin
+              tile_for(t[p], n / 2, HELD_SLOT, 1 - g % 2, x[i], y[i]);
+              pos[i] = n % 2;
+            end
+            cov[i] = 15;
+          end
+          add_wave(t[p], x, y, pos, cov, cycle, parked[p][w]);
+        end
+      end
+      cycles(100);
+      for (int p = 0; p < senders; p++)
+        for (int w = 0; w < 2; w++)
+          for (int i = 0; i < 8; i++)
+            if (8 * w + i >= 4 && parked[p][w].ticket_cycle[i] >= 0)
+              fail($sformatf("engine %0d quad on a held slot in bank %0d returned its ticket before the release",
+                             t[p], parked[p][w].bank[i]));
+
+      start = cycle + 2;
+      for (int p = 0; p < senders; p++)
+        for (int i = 0; i < 6; i++)
+          engine[t[p]].release_quad(holder[p], i, start + p * stagger);
+      for (int p = 0; p < senders; p++) begin
+        longint first;
+        longint last;
+        for (int w = 0; w < 2; w++)
+          wait_granted(parked[p][w], 2000);
+        first = -1;
+        last = -1;
+        for (int w = 0; w < 2; w++) begin
+          for (int i = 0; i < 8; i++) begin
+            if (8 * w + i >= 4) begin
+              if (first < 0 || parked[p][w].ticket_cycle[i] < first)
+                first = parked[p][w].ticket_cycle[i];
+              if (parked[p][w].ticket_cycle[i] > last)
+                last = parked[p][w].ticket_cycle[i];
+            end
+          end
+        end
+        $display("spread: group %0d, engine %0d, releases from %0d, 12 parked tickets at %0d to %0d",
+                 g, t[p], p * stagger, first - start, last - start);
+      end
+      wait_idle(3000);
+    end
+  endtask
+
+  // Every engine offers a quad in every cycle, each to a bank and slot drawn
+  // at random, so that banks take quads of several engines in turn and their
+  // tickets meet at every engine's output in the ticket crossbar. Every
+  // ticket that the model knows did not park must arrive at exactly 48.
+  localparam int FULL_RATE_CYCLES = 3000;
+
+  task automatic spread_full_rate();
+    longint start;
+    longint exact_before;
+    longint late_before;
+    longint accepted_before;
+    exact_before = model.checked_exact;
+    late_before = model.checked_late;
+    accepted_before = 0;
+    for (int e = 0; e < ENGINES; e++)
+      accepted_before += engine[e].quads_accepted;
+    start = cycle;
+    while (cycle < start + FULL_RATE_CYCLES) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (engine[e].quad_queue.size() < 16 && engine[e].free_wave_slots() > 0) begin
+          int x [8];
+          int y [8];
+          int pos [8];
+          int cov [8];
+          int bank [8];
+          int slot [8];
+          rov_wave wave;
+          for (int i = 0; i < 8; i++) begin
+            bit clash;
+            clash = 1;
+            while (clash) begin
+              bank[i] = $urandom_range(5);
+              slot[i] = $urandom_range(15);
+              pos[i] = $urandom_range(15);
+              clash = 0;
+              for (int j = 0; j < i; j++)
+                if (bank[j] == bank[i] && slot[j] == slot[i] && pos[j] == pos[i])
+                  clash = 1;
+            end
+            tile_for(e, bank[i], slot[i], 0, x[i], y[i]);
+            cov[i] = 15;
+          end
+          wave = engine[e].add_wave(x, y, pos, cov, cycle, cycle);
+        end
+      end
+      @(posedge clk_core);
+    end
+    wait_idle(5000);
+    begin
+      longint accepted;
+      accepted = -accepted_before;
+      for (int e = 0; e < ENGINES; e++)
+        accepted += engine[e].quads_accepted;
+      $display("spread: %0d quads in %0d cycles at full rate to random banks, %0d tickets checked exact, %0d late",
+               accepted, FULL_RATE_CYCLES, model.checked_exact - exact_before, model.checked_late - late_before);
+      if (model.checked_exact - exact_before < FULL_RATE_CYCLES)
+        fail($sformatf("only %0d tickets checked at exact latency at full rate", model.checked_exact - exact_before));
+    end
+  endtask
+
   task automatic test_spread();
     spread_park();
     spread_grants();
     spread_lanes();
     spread_tickets();
+    spread_queues();
+    spread_full_rate();
     spread_sweep();
   endtask
 
