@@ -73,12 +73,12 @@ draw on the new RTL leaves four:
 - 15, equivalent: it inverts the low bit of a release's bank field that is
   compared with 6, as in X1;
 - 96, in bank 2's grant queue, as in R5 to R9;
-- 103, in the ticket crossbar's queue: the age bit of a slot is cleared when
-  a slot other than the written one is written. It changes only the order of
-  two tickets of one bank for one engine, and the bench does not catch it.
-  It has not been analysed further;
+- 103, in the ticket crossbar's queue for bank 3: one age bit of slot 2 is
+  cleared in every cycle without a write to slot 2. The bench does not catch
+  it (analysed in ``M5.rst``);
 - 106, in bank 5's park queue for engine 0: the first entry loads at every
-  push. The bench does not catch it, and it has not been analysed further.
+  push. The bench does not catch it (analysed, and caught by a new phase of
+  ``+test=spread``, in ``M5.rst``).
 
 Sign-off's rtl check leaves 90 of the top's 54,906 compare points to random
 cycles, all in the ingress hash (1,141 of 55,161 in R5, most of them in the

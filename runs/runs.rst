@@ -478,3 +478,23 @@ overflow, DRC the router's violations after detailed routing.
      -
      - 123.4 mW unit power
      - ``R12.rst``
+   * - M5
+     - rov_top
+     - the top's survivors 103 and 106 applied by hand; 106 caught by the new spread phases
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``M5.rst``
+   * - R17
+     - rov_top
+     - design, bench and mutants on the new bench: all pass; survivors 15, 96 and 103
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``M5.rst``

@@ -72,11 +72,16 @@ What is not signed off:
   of the registers behind clock gates too, and fails on any untimed one
   (`runs/F1.rst`). `make flat-timing-fails` shows it failing on three
   spoiled inputs (`runs/F2.rst`).
-- Mutants that sign-off's mutation check leaves in R12 and R13: 5, 22, 28
-  and 94 in the bank, as in R4 to R9, and 15, 96, 103 and 106 in the top's
-  draw on release 1.2's RTL. 15 is equivalent, 96 is that of R5 to R9, and
-  103 (the ticket crossbar's age bits) and 106 (bank 5's park queue) are
-  not caught by the bench and have not been analysed (`runs/R12.rst`).
+- Mutants that sign-off's mutation check leaves: 5, 22, 28 and 94 in the
+  bank, as in R4 to R9, and 15, 96 and 103 in the top's draw on release
+  1.2's RTL with the bench of commit dbdbecb (R17). 15 is equivalent, and 96
+  an extra store into an empty grant queue that is overwritten before it is
+  read. 103 clears one age bit of the ticket crossbar's queue for bank 3,
+  which lets two tickets for one engine out together only when that queue
+  holds three or more tickets for more than one engine; no run of the bench
+  reaches that state often enough to catch it, and no test answers it
+  (`runs/M5.rst`). 106 (bank 5's park queue), which the release runs' bench
+  left, is caught since commit dbdbecb.
 - Sign-off's rtl check compares the top's final netlist with its RTL but
   leaves 90 of its 54,906 compare points, in the ingress hash, to 20,000
   random cycles. `make check-equiv-top` proves the whole final netlist equal
