@@ -20,7 +20,7 @@ ci: ci-function ci-bank ci-equivalence ci-early ci-floorplan ci-own-checks
 
 # the project's own report scripts, each on its bad inputs
 .PHONY: ci-own-checks
-ci-own-checks: check-eco-fails ir-hotspots-fails virus-report-fails check-handoff-fails
+ci-own-checks: check-eco-fails ir-hotspots-fails virus-report-fails check-handoff-fails clock-latency-fails
 
 ci-function:
 	signoff run signoff/rov_bank.toml --only lock,design --out build/ci/bank_design

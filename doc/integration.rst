@@ -92,14 +92,12 @@ Clock insertion delay
 
 Every port is registered directly behind its pin in the top, so the chip's
 clock tree must deliver ``clk_core`` to the engines' port registers balanced
-with the top's registers, which the clock reaches 433 ps after the block's pin
-at SS and 250 ps after it at FF. The table gives the clock latency of each
-register as sign-off's timing runs R5 (top) and R4 (bank) read it, from
-extracted parasitics with the specification's drive on the clock pin, as the
-mean over the registers with the range in parentheses. The top's rows are
-those of release 1.0.1's layout. Release 1.2's top has its own clock tree,
-built to the same skew bound, and its latencies have not yet been read by a
-finished sign-off run.
+with the top's registers, which the clock reaches 429 ps after the block's pin
+at SS and 246 ps after it at FF. The table gives the clock latency of each
+register as sign-off's timing in the release runs R16 (top) and R15 (bank)
+read it, from extracted parasitics with the specification's drive on the
+clock pin, as the mean over the registers with the range in parentheses
+(``make clock-latency`` prints it from the runs' folders).
 
 .. list-table::
    :header-rows: 1
@@ -109,17 +107,17 @@ finished sign-off run.
      - SS (ps)
      - FF (ps)
    * - ``clk_core``
-     - 17,934 registers of the top
-     - 433 (419 to 449)
-     - 250 (241 to 259)
+     - 17,841 registers of the top
+     - 429 (415 to 443)
+     - 246 (238 to 253)
    * - ``clk_core``
      - 5,046 registers of one bank, from the bank's clock pin
      - 220 (206 to 248)
      - 117 (110 to 129)
    * - ``clk_reg``
-     - 92 registers of the top
-     - 128 (127 to 129)
-     - 66 (66 to 67)
+     - 100 registers of the top
+     - 83 (82 to 84)
+     - 43 (43 to 44)
 
 A bank's registers are clocked through its own tree after the bank's clock
 pin, which the top's tree reaches ahead of its own registers. That matters

@@ -193,3 +193,15 @@ check-equiv-top-fails:
 	  --cell AND2x2_ASAP7_75t_R --new-cell OR2x2_ASAP7_75t_R --index 40
 	python3 scripts/drop_outputs.py $(EQUIV_TOP)_bad/spoiled.v $(EQUIV_TOP)_bad/in/candidate.v scan_out
 	$(call equivalence_top,$(EQUIV_TOP)_bad,!)
+
+# clock latency of each clock's registers, from the two levels' sign-off runs
+.PHONY: clock-latency clock-latency-fails
+clock-latency:
+	python3 scripts/clock_latency.py build/signoff/rov_top
+	python3 scripts/clock_latency.py build/signoff/rov_bank
+
+# the same must fail on an unreadable arrival, on facts with no register and on a missing run
+clock-latency-fails:
+	! python3 scripts/clock_latency.py tests/cases/clock_latency/bad_row
+	! python3 scripts/clock_latency.py tests/cases/clock_latency/no_register
+	! python3 scripts/clock_latency.py tests/cases/clock_latency/missing
