@@ -478,6 +478,26 @@ overflow, DRC the router's violations after detailed routing.
      -
      - 123.4 mW unit power
      - ``R12.rst``
+   * - R15
+     - rov_bank
+     - sign-off, release, one whole make signoff of release 1.2: PASS
+     - +27.3 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0
+     - 11,317 um2 die
+     - ``R15.rst``
+   * - R16
+     - rov_top
+     - sign-off, release, the same make signoff: every check but record passed, the timing audit's four among them; record failed on excepted endpoints (346 against 332 recorded)
+     - +32.0 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 98,504 um2 die
+     - ``R15.rst``
    * - M5
      - rov_top
      - the top's survivors 103 and 106 applied by hand; 106 caught by the new spread phases

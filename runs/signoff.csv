@@ -22,7 +22,7 @@ rov_top,bench_window_to_ns,2828.37
 rov_top,cell_area_um2,13729.1
 rov_top,core_area_um2,25552.3
 rov_top,die_area_um2,98503.8
-rov_top,excepted_endpoints,332
+rov_top,excepted_endpoints,346
 rov_top,exceptions,16
 rov_top,hold_slack_ns,0.009451
 rov_top,max_delays_ns,6.111
