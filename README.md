@@ -11,10 +11,12 @@ SRAM macros.
 
 ![rov_top, routed, with the six banks and the monitor's keep-out](doc/pictures/rov_top_routed.png)
 
-**Status: release 1.2 is built from this commit's RTL. The bank passed its
-whole release run. The top passed every check but its timing audit's four
-(clocks, sdc, constrained, exceptions), which did not finish, and it has not
-passed in one whole run. Release 1.2 is therefore not signed off.**
+**Status: release 1.2 is built from this commit's RTL and is not signed
+off. In one whole `make signoff SIGNOFF_FLAGS=--release` at commit fff675f
+the bank passed, and the top passed every check but record, which failed on
+one recorded figure, the endpoints under timing exceptions (346 against the
+332 recorded from release 1.0.1). The record now holds 346; the top's
+release run against it, about four hours, has not been made.**
 
 Release 1.2 differs from release 1.0.1 in the top's RTL alone:
 
@@ -34,23 +36,23 @@ Release 1.2 differs from release 1.0.1 in the top's RTL alone:
 The bank's RTL and layout are those of release 1.0.1. The top is laid out
 from its RTL (`runs/T8.rst`).
 
-Sign-off's release runs of release 1.2, at commit 26b4248 (`runs/R12.rst`):
+Sign-off's release runs of release 1.2, one `make signoff
+SIGNOFF_FLAGS=--release` at commit fff675f in a clone of it
+(`runs/R15.rst`):
 
-- `rov_bank`, run R12: SIGNOFF PASS with the release bars.
-- `rov_top`, run R13: every check but record and the timing audit's four
-  (clocks, sdc, constrained, exceptions) passed, among them slack, lvs,
-  crossings, electrical, drc, bench, coverage, mutants, gatesim and rtl.
-  Record would fail on power (see below). The run was stopped after 3
-  hours 54 minutes, with the audit through shift mode and at 704 of 998
-  ports in functional mode.
-- `rov_top`, run R14: power, IR, levels and record again, with R12 in place:
-  all pass, 123.4 mW for the unit, within 2% of the recorded 122.7 mW.
+- `rov_bank`, run R15: SIGNOFF PASS with the release bars.
+- `rov_top`, run R16: 29 checks passed, among them slack, lvs, crossings,
+  electrical, drc, bench, coverage, mutants, gatesim, rtl, power, ir and the
+  timing audit's clocks, sdc, constrained and exceptions. Record failed on
+  `excepted_endpoints`: 346, recorded as 332. No earlier run had counted the
+  figure on release 1.2's layout, whose register port and register block
+  changed around the core reset.
 
-R13 was started beside R12, so its power check read the
-bank's power before R12 had written it and counted the banks at zero (20.7
-mW), and its IR check judged the top without the banks' currents. A whole
-`make signoff SIGNOFF_FLAGS=--release`, which runs the bank's run before the
-top's, has not been run on release 1.2.
+Since fff675f the bench's `+test=spread` has gained two phases (commit
+dbdbecb, `runs/M5.rst`), the own check `make clock-latency` has been added,
+and the record has taken R16's figure; the RTL, constraints and layout
+scripts are those of fff675f. Sign-off's design, bench and mutation checks
+passed on the new bench (run R17).
 
 Earlier releases, each named by its commit:
 
@@ -62,6 +64,8 @@ Earlier releases, each named by its commit:
 
 What is not signed off:
 
+- Release 1.2 as a whole: its top's release run failed record (above). No
+  hand-off package (`make handoff`) has been made of release 1.2.
 - Figures that involve the SRAMs rest on the kit's typical-only placeholder
   memory views, read at every corner, and are estimates: the slack of paths
   through a memory, and the power and IR drop, which count each macro at its
@@ -86,13 +90,13 @@ What is not signed off:
   leaves 90 of its 54,906 compare points, in the ingress hash, to 20,000
   random cycles. `make check-equiv-top` proves the whole final netlist equal
   to the RTL in functional mode, with the banks compared at their pins
-  (`runs/E2.rst`, and in the own checks of R13). What rests on simulation
+  (`runs/E2.rst`, and in the own checks beside R16). What rests on simulation
   alone is the shift mode (the scan shift check), glitches on clocks and
   resets and the crossings between the two clocks (sign-off's crossing check
   and the bench), and the values that the RTL leaves unknown, at a crossbar
   destination or pointer of 6 or 7.
 - Sign-off's DRC of ASAP7 judges a sample of about 10 um windows, and a run
-  without a seed draws the same ones. On release 1.2's top, R13's draw saw
+  without a seed draws the same ones. On release 1.2's top, R16's draw saw
   198 of 989 windows with no judged marker. Over five draws the deck has
   seen 82 of the bank's 126 windows (`runs/D2.rst`). The rest of each die
   has not been checked by the deck.
@@ -109,7 +113,10 @@ The top's timing audit, which sign-off's clocks, sdc, constrained and
 exceptions checks share, traces each of the top's 828 input bits alone in
 each mode, before and after the exceptions, at about 5 s a trace on this
 machine (`runs/A3.rst`). In R9 it took 2 hours 24 minutes of the top's run of
-2 hours 33 minutes, and the whole `make signoff` 2 hours 46 minutes. The cost
+2 hours 33 minutes, and the whole `make signoff` 2 hours 46 minutes. In R16,
+on release 1.2's top, it ran from 17 minutes into the run to its end at 3
+hours 54 minutes, with simulations and builds on up to six other cores
+beside it (`runs/R15.rst`). The cost
 of a trace follows the paths that the timer holds at every endpoint, one for
 each launching register, since each register's clock pin is its own
 reconvergence point with the extracted clock wires and the 5% net derate
@@ -136,27 +143,28 @@ Weak points of the released layouts:
 
 ## Targets and results
 
-Figures are those of release 1.2 at commit 26b4248 and name the run that
+Figures are those of release 1.2 at commit fff675f and name the run that
 made them (`runs/runs.rst`). Drops are at 1.25 times the virus power, of the
 0.63 V supply at SS. Figures that involve the SRAMs rest on the kit's
-typical-only placeholder views and are estimates.
+typical-only placeholder views and are estimates. The top's run R16 failed
+its record check (see the status above), so its figures stand unsigned.
 
 | target (the Bigeye-ROV requirements, Targets) | limit | rov_bank | rov_top |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 900 MHz | 0 ps | +27.3 ps (R12) | +30.2 ps at func SS after the ECO stage (T8 record of the layout; R13 slack check passed) |
-| hold at SS and FF | 0 ps | +9.5 ps at FF (R12) | +10.1 ps at FF after the ECO stage (R13 slack check passed) |
-| flat timing of the top with the six routed banks | 0 ps | | setup +26.2 ps at func SS, hold +9.4 ps at func FF; shift mode +574.3 and +9.4 ps, every endpoint timed (own check on R13 and R12) |
-| static IR drop per rail, each level's share | 1.0% bank, 2.0% top | VDD 0.23%, VSS 0.20% (R12) | VDD 1.23%, VSS 1.45% (R14) |
-| static IR drop per rail of the unit: the top at the worst bank's pins plus that bank's own | 3% | | VDD 1.46%, VSS 1.66% (R14 and R12, `make ir-hotspots`) |
+| setup at SS 0.63 V 100 C, 900 MHz | 0 ps | +27.3 ps (R15) | +32.0 ps at func SS (R16) |
+| hold at SS and FF | 0 ps | +9.5 ps at FF (R15) | +9.4 ps at FF (R16) |
+| flat timing of the top with the six routed banks | 0 ps | | setup +26.2 ps at func SS, hold +9.4 ps at func FF; shift mode +574.3 and +9.4 ps, every endpoint timed (own check on R16 and R15) |
+| static IR drop per rail, each level's share | 1.0% bank, 2.0% top | VDD 0.23%, VSS 0.20% (R15) | VDD 1.23%, VSS 1.45% (R16) |
+| static IR drop per rail of the unit: the top at the worst bank's pins plus that bank's own | 3% | | VDD 1.46%, VSS 1.66% (R16 and R15, `make ir-hotspots`) |
 | SLVT share of cells | at most 35% | 1.2% (own check) | 15.8% (own check) |
 | workload throughput | 24 pixels per clock | 24.00 (bench) | 24.00 (bench) |
 | release to wave grant, uncontended | at most 12 cycles | | 10 cycles (bench) |
 | ticket latency | exactly L = 48 cycles | | every ticket of a quad that did not park (bench) |
 | memory BIST on the final netlists | passes | passes, with a planted fault (own check) | all 54 macros, planted faults in bank 2 and bank 5 found (own check) |
 | scan shift through every chain | passes | 4 chains (own check) | 28 chains through the six banks (own check) |
-| cells | planned 24,000 and 52,000 | 20,636 synthesized (R12) | 58,856 synthesized, at most 78,000 (R13) |
-| die area | 11,318 and 98,505 um2 | 11,317 um2 (R12) | 98,504 um2 (R13) |
-| power of the workload over its throughput window | | 17.12 mW (R12) | 20.7 mW of the top's own cells; 123.4 mW for the unit with six banks and 54 macros, which the top's IR analysis draws (R14) |
+| cells | planned 24,000 and 52,000 | 20,636 synthesized (R15) | 58,856 synthesized, at most 78,000 (R16) |
+| die area | 11,318 and 98,505 um2 | 11,317 um2 (R15) | 98,504 um2 (R16) |
+| power of the workload over its throughput window | | 17.12 mW (R15) | 123.4 mW for the unit with six banks and 54 macros, which the top's IR analysis draws (R16); 20.7 mW of the top's own cells (R13, which counted the banks at zero) |
 
 ## Layout of the repository
 
@@ -193,6 +201,7 @@ Debian package `rumur`. CI (`.ci/run`) installs nothing else.
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars on both levels' runs: nothing may be open, and the figures must lie within 2% of `runs/signoff.csv` |
 | `make ir-hotspots` | the static drop's hot spots of each level with their causes, and the unit's figure per rail |
 | `make virus-report` | the workload's activity per bank against the power virus |
+| `make clock-latency` | the clock latency of each clock's registers at SS and FF, from both levels' sign-off runs, as the integration notes give it |
 | `make handoff` | the hand-off views and reports of both levels in `build/handoff`, with a manifest |
 
 `build/` holds every result and may be a link to a scratch folder.
