@@ -195,12 +195,19 @@ Runs
        and release the holders together or two cycles apart, so that every
        bank returns tickets for several engines at once and every engine's
        output is offered tickets by all six banks. No parked quad may return
-       its ticket before its holder's release. Then for 3,000 cycles every
-       engine offers a quad in every cycle, each to a bank and slot drawn at
-       random, and every ticket that the model knows did not park must
-       arrive at exactly 48. Last, three tiles in turn take
-       every slot of every engine in every bank, each after the previous
-       tile's last release.
+       its ticket before its holder's release. Then, in 66 rounds, one
+       engine parks two quads in each bank but bank 3 and releases their
+       holders together, so that five banks return a burst of its tickets,
+       and from -2 to 8 cycles after the release it sends eight quads to
+       bank 3 while another engine sends one quad there from a further -1
+       to 4 cycles. Bank 3's ticket queue then holds tickets for a busy
+       output on both sides of the other engine's ticket, and every ticket
+       must come back with its own tag and, unless it parked, at exactly
+       48. Then for 3,000 cycles every engine offers a quad in every cycle,
+       each to a bank and slot drawn at random, and every ticket that the
+       model knows did not park must arrive at exactly 48. Last, three tiles
+       in turn take every slot of every engine in every bank, each after the
+       previous tile's last release.
    * - ``+test=no_bank``
      - Releases and entry requests whose bank field is 6 or 7, in the parts
        that the next section lists.

@@ -2274,6 +2274,93 @@ module rov_tb;
     end
   endtask
 
+  // In 66 rounds, one engine parks two quads in each bank but bank 3 and
+  // releases their holders together, so that the five banks return a burst
+  // of its tickets. From an offset of -2 to 8 cycles after the release it
+  // sends a wave of eight quads to bank 3, and another engine sends one quad
+  // to bank 3 from a further -1 to 4 cycles. Bank 3's ticket queue then takes
+  // the second engine's ticket between tickets for a busy output, frees its
+  // place first and fills it again out of arrival order, and every ticket
+  // must still come back in order, on time and with its own tag.
+  task automatic spread_returns();
+    localparam int HELD_SLOT = 20;
+    int round;
+    round = 0;
+    for (int offset = -2; offset <= 8; offset++) begin
+      for (int delay = -1; delay <= 4; delay++) begin
+        int busy;
+        int single;
+        int x [8];
+        int y [8];
+        int pos [8];
+        int cov [8];
+        rov_wave holder;
+        rov_wave parked [2];
+        rov_wave stream;
+        rov_wave crossing;
+        longint start;
+
+        busy = round % ENGINES;
+        single = (round + 1 + (round / ENGINES) % 5) % ENGINES;
+
+        // held slot in banks 0, 1, 2, 4 and 5
+        for (int i = 0; i < 8; i++) begin
+          if (i < 5)
+            tile_for(busy, i < 3 ? i : i + 1, HELD_SLOT, round % 2, x[i], y[i]);
+          else
+            tile_for(busy, 3, 12 + i, 0, x[i], y[i]);
+          pos[i] = round % 16;
+          cov[i] = 15;
+        end
+        add_wave(busy, x, y, pos, cov, cycle, holder);
+        holder.hold = 8'h1f;
+        wait_granted(holder, 1000);
+
+        // six quads on free slots, then two quads of the other tile on each held slot
+        for (int w = 0; w < 2; w++) begin
+          for (int i = 0; i < 8; i++) begin
+            int n;
+            n = 8 * w + i - 6;
+            if (n < 0) begin
+              tile_for(busy, (i < 3 ? i : i + 1) % 6, 18, 0, x[i], y[i]);
+              pos[i] = (round + i) % 16;
+            end else begin
+              tile_for(busy, n / 2 < 3 ? n / 2 : n / 2 + 1, HELD_SLOT, 1 - round % 2, x[i], y[i]);
+              pos[i] = n % 2;
+            end
+            cov[i] = 15;
+          end
+          add_wave(busy, x, y, pos, cov, cycle, parked[w]);
+        end
+        cycles(100);
+
+        start = cycle + 2;
+        for (int i = 0; i < 5; i++)
+          engine[busy].release_quad(holder, i, start);
+        for (int i = 0; i < 8; i++) begin
+          tile_for(busy, 3, i, 0, x[i], y[i]);
+          pos[i] = round % 16;
+          cov[i] = 15;
+        end
+        add_wave(busy, x, y, pos, cov, start + offset, stream);
+        for (int i = 0; i < 8; i++) begin
+          tile_for(single, i == 0 ? 3 : (i < 4 ? i - 1 : i) % 6, 9, 0, x[i], y[i]);
+          pos[i] = (round + i) % 16;
+          cov[i] = 15;
+        end
+        add_wave(single, x, y, pos, cov, start + offset + delay, crossing);
+
+        wait_granted(stream, 2000);
+        wait_granted(crossing, 2000);
+        for (int w = 0; w < 2; w++)
+          wait_granted(parked[w], 2000);
+        wait_idle(3000);
+        round++;
+      end
+    end
+    $display("spread: %0d rounds of parked bursts with quads of two engines to bank 3", round);
+  endtask
+
   // Every engine offers a quad in every cycle, each to a bank and slot drawn
   // at random, so that banks take quads of several engines in turn and their
   // tickets meet at every engine's output in the ticket crossbar. Every
@@ -2340,6 +2427,7 @@ module rov_tb;
     spread_lanes();
     spread_tickets();
     spread_queues();
+    spread_returns();
     spread_full_rate();
     spread_sweep();
   endtask
