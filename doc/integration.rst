@@ -94,7 +94,7 @@ Every port is registered directly behind its pin in the top, so the chip's
 clock tree must deliver ``clk_core`` to the engines' port registers balanced
 with the top's registers, which the clock reaches 429 ps after the block's pin
 at SS and 246 ps after it at FF. The table gives the clock latency of each
-register as sign-off's timing in the release runs R16 (top) and R15 (bank)
+register as sign-off's timing in the release runs R19 (top) and R18 (bank)
 read it, from extracted parasitics with the specification's drive on the
 clock pin, as the mean over the registers with the range in parentheses
 (``make clock-latency`` prints it from the runs' folders).

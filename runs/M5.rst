@@ -59,8 +59,9 @@ cycles, and the state in which 103 acts in one cycle. A run of tickets from
 bank 3 to two or three engines during the drain of their parked quads in the
 five other banks (tried in scratch copies of the bench and not kept) did not
 reach it either, because an engine's parked quads drain at about one ticket
-a cycle in all, which its output takes as they come. 103 remains a survivor
-with no test that catches it.
+a cycle in all, which its output takes as they come. 103 remained a
+survivor with no test that catches it; ``M6.rst`` gives the phase that
+catches it since.
 
 R17: sign-off's bench and mutation checks on the new bench
 ----------------------------------------------------------

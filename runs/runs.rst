@@ -518,3 +518,53 @@ overflow, DRC the router's violations after detailed routing.
      -
      -
      - ``M5.rst``
+   * - M6
+     - rov_top
+     - a bench phase for survivor 103 on scratch copies: the mutant fails spread, the clean RTL passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``M6.rst``
+   * - R18
+     - rov_bank
+     - sign-off, release, one whole make signoff of release 1.2 at ff13e69: PASS
+     - +27.3 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0
+     - 11,317 um2 die
+     - ``R18.rst``
+   * - R19
+     - rov_top
+     - sign-off, release, the same make signoff: PASS
+     - +32.0 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 98,504 um2 die
+     - ``R18.rst``
+   * - R20
+     - rov_bank
+     - design, bench and mutants on the bench of f6ab05d: all pass; survivors 5, 22, 28 and 94
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``R18.rst``
+   * - R21
+     - rov_top
+     - design, bench and mutants on the bench of f6ab05d: all pass; survivors 15 and 96
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``R18.rst``

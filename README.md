@@ -11,12 +11,10 @@ SRAM macros.
 
 ![rov_top, routed, with the six banks and the monitor's keep-out](doc/pictures/rov_top_routed.png)
 
-**Status: release 1.2 is built from this commit's RTL and is not signed
-off. In one whole `make signoff SIGNOFF_FLAGS=--release` at commit fff675f
-the bank passed, and the top passed every check but record, which failed on
-one recorded figure, the endpoints under timing exceptions (346 against the
-332 recorded from release 1.0.1). The record now holds 346; the top's
-release run against it, about four hours, has not been made.**
+**Status: release 1.2 is signed off at both levels. One whole `make signoff
+SIGNOFF_FLAGS=--release` at commit ff13e69 gave SIGNOFF PASS for `rov_bank`
+(run R18) and for `rov_top` (run R19), and its hand-off package was made
+from those runs (`runs/R18.rst`).**
 
 Release 1.2 differs from release 1.0.1 in the top's RTL alone:
 
@@ -34,25 +32,14 @@ Release 1.2 differs from release 1.0.1 in the top's RTL alone:
   request that names bank 6 or 7 (`+test=no_bank`).
 
 The bank's RTL and layout are those of release 1.0.1. The top is laid out
-from its RTL (`runs/T8.rst`).
+from its RTL (`runs/T8.rst`). The RTL, constraints and layout scripts of
+ff13e69 are those of fff675f.
 
-Sign-off's release runs of release 1.2, one `make signoff
-SIGNOFF_FLAGS=--release` at commit fff675f in a clone of it
-(`runs/R15.rst`):
-
-- `rov_bank`, run R15: SIGNOFF PASS with the release bars.
-- `rov_top`, run R16: 29 checks passed, among them slack, lvs, crossings,
-  electrical, drc, bench, coverage, mutants, gatesim, rtl, power, ir and the
-  timing audit's clocks, sdc, constrained and exceptions. Record failed on
-  `excepted_endpoints`: 346, recorded as 332. No earlier run had counted the
-  figure on release 1.2's layout, whose register port and register block
-  changed around the core reset.
-
-Since fff675f the bench's `+test=spread` has gained two phases (commit
-dbdbecb, `runs/M5.rst`), the own check `make clock-latency` has been added,
-and the record has taken R16's figure; the RTL, constraints and layout
-scripts are those of fff675f. Sign-off's design, bench and mutation checks
-passed on the new bench (run R17).
+Since ff13e69 the bench's `+test=spread` has gained one phase (commit
+f6ab05d, `runs/M6.rst`), which catches the top's mutant 103. The RTL,
+constraints and layout scripts are unchanged. Sign-off's design, bench and mutation checks passed on it
+at both levels (runs R20 and R21); the release runs above used the bench of
+ff13e69.
 
 Earlier releases, each named by its commit:
 
@@ -64,8 +51,6 @@ Earlier releases, each named by its commit:
 
 What is not signed off:
 
-- Release 1.2 as a whole: its top's release run failed record (above). No
-  hand-off package (`make handoff`) has been made of release 1.2.
 - Figures that involve the SRAMs rest on the kit's typical-only placeholder
   memory views, read at every corner, and are estimates: the slack of paths
   through a memory, and the power and IR drop, which count each macro at its
@@ -77,26 +62,23 @@ What is not signed off:
   (`runs/F1.rst`). `make flat-timing-fails` shows it failing on three
   spoiled inputs (`runs/F2.rst`).
 - Mutants that sign-off's mutation check leaves: 5, 22, 28 and 94 in the
-  bank, as in R4 to R9, and 15, 96 and 103 in the top's draw on release
-  1.2's RTL with the bench of commit dbdbecb (R17). 15 is equivalent, and 96
-  an extra store into an empty grant queue that is overwritten before it is
-  read. 103 clears one age bit of the ticket crossbar's queue for bank 3,
-  which lets two tickets for one engine out together only when that queue
-  holds three or more tickets for more than one engine; no run of the bench
-  reaches that state often enough to catch it, and no test answers it
-  (`runs/M5.rst`). 106 (bank 5's park queue), which the release runs' bench
-  left, is caught since commit dbdbecb.
+  bank, as in every release run since R4 and in R20, and 15 and 96 in the
+  top's draw with the bench of commit f6ab05d (R21). 15 is equivalent, and
+  96 an extra store into an empty grant queue that is overwritten before it
+  is read. The release run R19, with the bench of ff13e69, also left 103, an
+  age bit of the ticket crossbar's queue for bank 3, which the phase of
+  f6ab05d catches (`runs/M6.rst`).
 - Sign-off's rtl check compares the top's final netlist with its RTL but
   leaves 90 of its 54,906 compare points, in the ingress hash, to 20,000
   random cycles. `make check-equiv-top` proves the whole final netlist equal
   to the RTL in functional mode, with the banks compared at their pins
-  (`runs/E2.rst`, and in the own checks beside R16). What rests on simulation
+  (`runs/E2.rst`, and in the own checks beside R19). What rests on simulation
   alone is the shift mode (the scan shift check), glitches on clocks and
   resets and the crossings between the two clocks (sign-off's crossing check
   and the bench), and the values that the RTL leaves unknown, at a crossbar
   destination or pointer of 6 or 7.
 - Sign-off's DRC of ASAP7 judges a sample of about 10 um windows, and a run
-  without a seed draws the same ones. On release 1.2's top, R16's draw saw
+  without a seed draws the same ones. On release 1.2's top, R19's draw saw
   198 of 989 windows with no judged marker. Over five draws the deck has
   seen 82 of the bank's 126 windows (`runs/D2.rst`). The rest of each die
   has not been checked by the deck.
@@ -113,10 +95,10 @@ The top's timing audit, which sign-off's clocks, sdc, constrained and
 exceptions checks share, traces each of the top's 828 input bits alone in
 each mode, before and after the exceptions, at about 5 s a trace on this
 machine (`runs/A3.rst`). In R9 it took 2 hours 24 minutes of the top's run of
-2 hours 33 minutes, and the whole `make signoff` 2 hours 46 minutes. In R16,
+2 hours 33 minutes, and the whole `make signoff` 2 hours 46 minutes. In R19,
 on release 1.2's top, it ran from 17 minutes into the run to its end at 3
-hours 54 minutes, with simulations and builds on up to six other cores
-beside it (`runs/R15.rst`). The cost
+hours 50 minutes, at about 9 s an input bit while the other checks ran
+beside it and 6.5 s once they had ended (`runs/R18.rst`). The cost
 of a trace follows the paths that the timer holds at every endpoint, one for
 each launching register, since each register's clock pin is its own
 reconvergence point with the extracted clock wires and the 5% net derate
@@ -143,28 +125,27 @@ Weak points of the released layouts:
 
 ## Targets and results
 
-Figures are those of release 1.2 at commit fff675f and name the run that
-made them (`runs/runs.rst`). Drops are at 1.25 times the virus power, of the
+Figures are those of release 1.2's release runs at commit ff13e69 and name
+the run that made them (`runs/runs.rst`). Drops are at 1.25 times the virus power, of the
 0.63 V supply at SS. Figures that involve the SRAMs rest on the kit's
-typical-only placeholder views and are estimates. The top's run R16 failed
-its record check (see the status above), so its figures stand unsigned.
+typical-only placeholder views and are estimates.
 
 | target (the Bigeye-ROV requirements, Targets) | limit | rov_bank | rov_top |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 900 MHz | 0 ps | +27.3 ps (R15) | +32.0 ps at func SS (R16) |
-| hold at SS and FF | 0 ps | +9.5 ps at FF (R15) | +9.4 ps at FF (R16) |
-| flat timing of the top with the six routed banks | 0 ps | | setup +26.2 ps at func SS, hold +9.4 ps at func FF; shift mode +574.3 and +9.4 ps, every endpoint timed (own check on R16 and R15) |
-| static IR drop per rail, each level's share | 1.0% bank, 2.0% top | VDD 0.23%, VSS 0.20% (R15) | VDD 1.23%, VSS 1.45% (R16) |
-| static IR drop per rail of the unit: the top at the worst bank's pins plus that bank's own | 3% | | VDD 1.46%, VSS 1.66% (R16 and R15, `make ir-hotspots`) |
+| setup at SS 0.63 V 100 C, 900 MHz | 0 ps | +27.3 ps (R18) | +32.0 ps at func SS (R19) |
+| hold at SS and FF | 0 ps | +9.5 ps at FF (R18) | +9.4 ps at FF (R19) |
+| flat timing of the top with the six routed banks | 0 ps | | setup +26.2 ps at func SS, hold +9.4 ps at func FF; shift mode +574.3 and +9.4 ps, every endpoint timed (own check on R19 and R18) |
+| static IR drop per rail, each level's share | 1.0% bank, 2.0% top | VDD 0.23%, VSS 0.20% (R18) | VDD 1.23%, VSS 1.45% (R19) |
+| static IR drop per rail of the unit: the top at the worst bank's pins plus that bank's own | 3% | | VDD 1.46%, VSS 1.66% (R19 and R18, `make ir-hotspots`) |
 | SLVT share of cells | at most 35% | 1.2% (own check) | 15.8% (own check) |
 | workload throughput | 24 pixels per clock | 24.00 (bench) | 24.00 (bench) |
 | release to wave grant, uncontended | at most 12 cycles | | 10 cycles (bench) |
 | ticket latency | exactly L = 48 cycles | | every ticket of a quad that did not park (bench) |
 | memory BIST on the final netlists | passes | passes, with a planted fault (own check) | all 54 macros, planted faults in bank 2 and bank 5 found (own check) |
 | scan shift through every chain | passes | 4 chains (own check) | 28 chains through the six banks (own check) |
-| cells | planned 24,000 and 52,000 | 20,636 synthesized (R15) | 58,856 synthesized, at most 78,000 (R16) |
-| die area | 11,318 and 98,505 um2 | 11,317 um2 (R15) | 98,504 um2 (R16) |
-| power of the workload over its throughput window | | 17.12 mW (R15) | 123.4 mW for the unit with six banks and 54 macros, which the top's IR analysis draws (R16); 20.7 mW of the top's own cells (R13, which counted the banks at zero) |
+| cells | planned 24,000 and 52,000 | 20,636 synthesized (R18) | 58,856 synthesized, at most 78,000 (R19) |
+| die area | 11,318 and 98,505 um2 | 11,317 um2 (R18) | 98,504 um2 (R19) |
+| power of the workload over its throughput window | | 17.12 mW (R18) | 123.4 mW for the unit with six banks and 54 macros, which the top's IR analysis draws (R19); 20.7 mW of the top's own cells (R13, which counted the banks at zero) |
 
 ## Layout of the repository
 
