@@ -37,9 +37,9 @@ ff13e69 are those of fff675f.
 
 Since ff13e69 the bench's `+test=spread` has gained one phase (commit
 f6ab05d, `runs/M6.rst`), which catches the top's mutant 103. The RTL,
-constraints and layout scripts are unchanged. Sign-off's design, bench and mutation checks passed on it
-at both levels (runs R20 and R21); the release runs above used the bench of
-ff13e69.
+constraints and layout scripts are unchanged. Sign-off's design, bench and
+mutation checks passed on it at both levels (runs R20 and R21); the release
+runs above used the bench of ff13e69.
 
 Earlier releases, each named by its commit:
 
